@@ -163,6 +163,20 @@ export POWER_SRAM_MW      = 3
 export IR_LIMIT_PCT       = 2.0
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Every flop of the top is on clk_core, so all four chains take it.
+# Synchronizer first stages stay plain flops.
+export SCAN_FLOP_SWAP     = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+export SCAN_KEEP_REGEX    = sync[^.]*\.stage(\\?\[[0-9]+\\?\])?\$$
+export SCAN_ENABLE_PORT   = scan_en
+export SCAN_IN_PORTS      = scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+export SCAN_OUT_PORTS     = scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+export SCAN_CORE_CLOCK    = clk_core
+export SCAN_CORE_CHAINS   = 0 1 2 3
+export SCAN_PORT_CHAINS   = none
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY      = 0.55

@@ -315,4 +315,12 @@ for {set x [expr {$phase - $stripe_pitch}]} {$x < $die_urx} {set x [expr {$x + $
 puts [format "floorplan: %d M7 stripes of %.3f um every %.3f um from x = %.3f keep %.1f%% of the M7 tracks" \
   $stripes $stripe_width $stripe_pitch $phase [expr {100.0 * $kept / $die_urx}]]
 
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+# The flow's scan_replace crashes on asap7, so the swap is done on the
+# database; chains are stitched by location after global placement.
+source [file join [file dirname [info script]] .. common scan.tcl]
+scan_swap
+
 save_stage 2_1_floorplan

@@ -13,6 +13,10 @@ set dir [results_dir]
 global_placement -timing_driven -routability_driven \
   -density [setting PLACE_DENSITY] -random_seed [setting PLACE_SEED]
 
+# scan chains by location
+source [file join [file dirname [info script]] .. common scan.tcl]
+scan_stitch
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -184,16 +184,29 @@ proc scan_stitch {} {
     }
   }
 
-  set core_chains [setting SCAN_CORE_CHAINS]
+  # a level whose flops are all on the core clock has its port chains "none"
   set port_chains [setting SCAN_PORT_CHAINS]
+  if {$port_chains eq "none"} {
+    set port_chains {}
+  }
+  scan_slices $port $port_chains
+  scan_slices $core [setting SCAN_CORE_CHAINS]
+}
 
-  # port flops in vertical slices, one for each chain
+# Flops of one clock in vertical slices, one slice a chain, each a snake.
+proc scan_slices {flops chains} {
+  if {[llength $chains] == 0} {
+    if {[llength $flops] > 0} {
+      error "scan: [llength $flops] flops and no chain for them"
+    }
+    return
+  }
   set keyed {}
-  foreach flop $port {
+  foreach flop $flops {
     lappend keyed [list [lindex [inst_centre $flop] 0] $flop]
   }
   set keyed [lsort -integer -index 0 $keyed]
-  set slices [llength $port_chains]
+  set slices [llength $chains]
   set per_slice [expr {int(ceil(double([llength $keyed]) / $slices))}]
   for {set i 0} {$i < $slices} {incr i} {
     set slice {}
@@ -201,9 +214,6 @@ proc scan_stitch {} {
       lappend slice [lindex $item 1]
     }
     set bands [expr {max(1, [llength $slice] / 40)}]
-    scan_chain [lindex $port_chains $i] [scan_snake $slice $bands]
+    scan_chain [lindex $chains $i] [scan_snake $slice $bands]
   }
-
-  set bands [expr {max(1, [llength $core] / 40)}]
-  scan_chain [lindex $core_chains 0] [scan_snake $core $bands]
 }
