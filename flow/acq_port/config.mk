@@ -120,13 +120,14 @@ export CTS_BUF_LIST        = BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW        = 50
 # slew at SS that keeps the clock pins under 60 ps at TT
 export CTS_MAX_SLEW        = 70
-export CTS_CLUSTER_SIZE    = 50
+export CTS_CLUSTER_SIZE    = 25
 export CTS_SKIP_NETS       = clk_rx_h clk_rx_l
 # clock gate of the north input registers, on the root of the port tree
 export CTS_EARLY_GATES     = u_rx_capture.u_symbol_gate.u_icg
 # seed output registers, on buffers of their own three levels up the tree
 export CTS_EARLY_REGISTERS = ^u_seed_out\.seed
 export CTS_EARLY_LEVELS    = 3
+export CTS_EARLIEST_REGISTERS = ^u_seed_out\.seed_valid
 export CTS_SETUP_MARGIN    = 0
 export HOLD_SLACK_MARGIN   = 10
 export HOLD_DELAY_CELLS    = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R

@@ -79,6 +79,26 @@ set net [[lindex $pins 0 1] getNet]
 for {set level 0} {$level < [setting CTS_EARLY_LEVELS]} {incr level} {
   set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
 }
+# The seed valid flag leaves through an inverter and the port buffer, one
+# stage more than the seed bits, so its register skips the early buffer.
+set grouped {}
+foreach item $pins {
+  set pin [lindex $item 1]
+  if {[regexp [setting CTS_EARLIEST_REGISTERS] [[$pin getInst] getName]]} {
+    set old [$pin getNet]
+    $pin disconnect
+    $pin connect $net
+    if {[llength [$old getITerms]] == 1} {
+      odb::dbInst_destroy [[$old getFirstOutput] getInst]
+      odb::dbNet_destroy $old
+    }
+    puts "earliest clock: [[$pin getInst] getName] on [$net getName]"
+  } else {
+    lappend grouped $item
+  }
+}
+set pins $grouped
+
 set master [[ord::get_db] findMaster [setting CTS_ROOT_BUF]]
 set size [setting CTS_CLUSTER_SIZE]
 for {set first 0} {$first < [llength $pins]} {incr first $size} {
