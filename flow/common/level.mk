@@ -42,7 +42,7 @@ STEP_VARS_place      := OCV_DERATE PLACE_DENSITY PLACE_SEED PLACE_SETUP_MARGIN P
                         CLOCK_ANCHOR_DEPTH CLOCK_ANCHOR_GROUPS SCAN_IN_PORTS \
                         SCAN_OUT_PORTS SCAN_CORE_CLOCK SCAN_CORE_CHAINS SCAN_PORT_CHAINS
 STEP_VARS_cts        := REPAIR_CORNERS PORT_BUFFER CTS_WIRE_LAYER CTS_TRUNK_LAYERS CTS_ROOT_BUF CTS_BUF_LIST \
-                        CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_SIZE CTS_SKIP_NETS CTS_EARLY_GATES CTS_EARLY_REGISTERS \
+                        CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_SIZE CTS_SKIP_NETS CTS_EARLY_GATES CTS_EARLY_REGISTERS CTS_EARLIEST_REGISTERS \
                         CTS_EARLY_LEVELS CTS_SETUP_MARGIN \
                         HOLD_SLACK_MARGIN HOLD_DELAY_CELLS HOLD_BUFFER_PERCENT
 STEP_VARS_groute     := REPAIR_CORNERS GRT_ADJUSTMENT GRT_SETUP_MARGIN GRT_LEAST_SETUP GRT_LEAST_HOLD \
@@ -78,15 +78,31 @@ versions:
 run:
 	LOAD_DB=$(RESULTS_DIR)/$(DB).odb $(PNR) $(SCRIPT)
 
+# A step runs again when the content of its scripts or sources changes, not
+# their dates, so a fresh checkout reuses a build folder that matches it.
+STEP_FILES_synth     = $(RTL_FILES) $(SDC_FILE) $(SDC_DEPS) tools/synth.tcl
+STEP_FILES_floorplan = $(FLOW_DIR)/$(LEVEL)/floorplan.tcl $(COMMON_TCL)
+STEP_FILES_pdn       = $(FLOW_DIR)/$(LEVEL)/pdn.tcl $(COMMON_TCL)
+STEP_FILES_pins      = $(FLOW_DIR)/$(LEVEL)/pins.tcl $(COMMON_TCL)
+STEP_FILES_scan      = $(FLOW_DIR)/$(LEVEL)/scan.tcl $(COMMON_TCL)
+STEP_FILES_place     = $(FLOW_DIR)/$(LEVEL)/place.tcl $(COMMON_TCL)
+STEP_FILES_cts       = $(FLOW_DIR)/$(LEVEL)/cts.tcl $(COMMON_TCL) $(REPORT_TCL)
+STEP_FILES_groute    = $(FLOW_DIR)/$(LEVEL)/groute.tcl $(COMMON_TCL) $(REPORT_TCL)
+STEP_FILES_route     = $(FLOW_DIR)/$(LEVEL)/route.tcl $(COMMON_TCL) $(REPORT_TCL)
+STEP_FILES_final     = $(FLOW_DIR)/$(LEVEL)/final.tcl $(COMMON_TCL) $(REPORT_TCL)
+STEP_FILES_gds       = $(FLOW_DIR)/common/gds.py
+STEP_FILES_abstract  = $(FLOW_DIR)/$(LEVEL)/abstract.tcl $(COMMON_TCL)
+
 $(SETTINGS)/%.txt: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(foreach v,$(STEP_VARS_$*),'$(v)=$($(v))') > $@.new
+	@$(if $(strip $(STEP_FILES_$*)),cd $(ROOT) && md5sum $(patsubst $(ROOT)/%,%,$(STEP_FILES_$*)) >> $@.new)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-$(NETLIST): $(RTL_FILES) $(SDC_FILE) $(SDC_DEPS) tools/synth.tcl $(SETTINGS)/synth.txt
+$(NETLIST): $(SETTINGS)/synth.txt
 	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
 	$(SYNTH) level $(LEVEL) sdc $(SDC_FILE) out $(SYNTH_DIR) vt "$(SYNTH_VT)" \
 	  blackbox "$(SYNTH_BLACKBOXES)" macros "$(SYNTH_MACRO_LIBS)" sdc_dirs "$(SYNTH_SDC_DIRS)" \
@@ -108,52 +124,48 @@ define layout_step
 	  || { tail -30 $(LOG_DIR)/$(2).log; exit 1; }
 endef
 
-$(RESULTS_DIR)/2_1_floorplan.odb: $(NETLIST) $(FLOW_DIR)/$(LEVEL)/floorplan.tcl $(COMMON_TCL) $(SETTINGS)/floorplan.txt
+$(RESULTS_DIR)/2_1_floorplan.odb: $(NETLIST) $(SETTINGS)/floorplan.txt
 	$(call layout_step,floorplan,2_1_floorplan,LOAD_NETLIST=$(NETLIST) $(PNR))
 
-$(RESULTS_DIR)/2_2_pdn.odb: $(RESULTS_DIR)/2_1_floorplan.odb $(FLOW_DIR)/$(LEVEL)/pdn.tcl $(COMMON_TCL) $(SETTINGS)/pdn.txt
+$(RESULTS_DIR)/2_2_pdn.odb: $(RESULTS_DIR)/2_1_floorplan.odb $(SETTINGS)/pdn.txt
 	$(call layout_step,pdn,2_2_pdn,LOAD_DB=$< $(PNR))
 
-$(RESULTS_DIR)/2_3_pins.odb: $(RESULTS_DIR)/2_2_pdn.odb $(FLOW_DIR)/$(LEVEL)/pins.tcl $(COMMON_TCL) $(SETTINGS)/pins.txt
+$(RESULTS_DIR)/2_3_pins.odb: $(RESULTS_DIR)/2_2_pdn.odb $(SETTINGS)/pins.txt
 	$(call layout_step,pins,2_3_pins,LOAD_DB=$< $(PNR))
 
-$(RESULTS_DIR)/2_4_scan.odb: $(RESULTS_DIR)/2_3_pins.odb $(FLOW_DIR)/$(LEVEL)/scan.tcl $(COMMON_TCL) $(SETTINGS)/scan.txt
+$(RESULTS_DIR)/2_4_scan.odb: $(RESULTS_DIR)/2_3_pins.odb $(SETTINGS)/scan.txt
 	$(call layout_step,scan,2_4_scan,LOAD_DB=$< $(PNR))
 
-$(RESULTS_DIR)/3_2_place.odb: $(RESULTS_DIR)/2_4_scan.odb $(FLOW_DIR)/$(LEVEL)/place.tcl $(COMMON_TCL) $(SETTINGS)/place.txt
+$(RESULTS_DIR)/3_2_place.odb: $(RESULTS_DIR)/2_4_scan.odb $(SETTINGS)/place.txt
 	$(call layout_step,place,3_place,LOAD_DB=$< $(PNR_PLACE))
 	@cat $(RESULTS_DIR)/3_place_wns.rpt $(RESULTS_DIR)/3_place_tns.rpt
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finish, slow and fast corners loaded
 # ----------------------------------------------------------------------------
-$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_2_place.odb $(FLOW_DIR)/$(LEVEL)/cts.tcl $(COMMON_TCL) $(REPORT_TCL) \
-                          $(SETTINGS)/cts.txt
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_2_place.odb $(SETTINGS)/cts.txt
 	$(call layout_step,cts,4_cts,LOAD_CORNERS="$(REPAIR_CORNERS)" LOAD_DB=$< $(PNR_PLACE))
 	@head -4 $(RESULTS_DIR)/4_cts_summary.rpt; cat $(LOG_DIR)/4_cts.time
 
 # From the tree on, the SDC is read with the tree marked as built.
 ROUTED_LOAD       = LOAD_CORNERS="$(REPAIR_CORNERS)" CLOCK_TREE_BUILT=1
 
-$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb $(FLOW_DIR)/$(LEVEL)/groute.tcl $(COMMON_TCL) $(REPORT_TCL) \
-                            $(SETTINGS)/groute.txt
+$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb $(SETTINGS)/groute.txt
 	$(call layout_step,groute,5_1_grt,$(ROUTED_LOAD) LOAD_DB=$< $(PNR_PLACE))
 	@grep -h 'overflow' $(LOG_DIR)/5_1_grt.log | tail -2; head -4 $(RESULTS_DIR)/5_1_grt_summary.rpt
 	@cat $(LOG_DIR)/5_1_grt.time
 
-$(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_grt.odb $(FLOW_DIR)/$(LEVEL)/route.tcl $(COMMON_TCL) $(REPORT_TCL) \
-                              $(SETTINGS)/route.txt
+$(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_grt.odb $(SETTINGS)/route.txt
 	$(call layout_step,route,5_2_route,$(ROUTED_LOAD) LOAD_DB=$< $(PNR_ROUTE))
 	@head -4 $(RESULTS_DIR)/5_2_route_summary.rpt; cat $(LOG_DIR)/5_2_route.time
 
-$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_2_route.odb $(FLOW_DIR)/$(LEVEL)/final.tcl $(COMMON_TCL) $(REPORT_TCL) \
-                            $(SETTINGS)/final.txt
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_2_route.odb $(SETTINGS)/final.txt
 	$(call layout_step,final,6_final,$(ROUTED_LOAD) LOAD_DB=$< $(PNR_ROUTE))
 	@head -4 $(RESULTS_DIR)/6_final_summary.rpt; cat $(LOG_DIR)/6_final.time
 
 # GDS merged from the final DEF and the cells' GDS
 KLAYOUT           ?= klayout
-$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/common/gds.py $(SETTINGS)/gds.txt
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb $(SETTINGS)/gds.txt
 	$(call STEP_TIME,6_gds) $(KLAYOUT) -zz -r $(FLOW_DIR)/common/gds.py \
 	  -rd layout_def=$(RESULTS_DIR)/6_final.def -rd out=$@ -rd top=$(DESIGN_NAME) \
 	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF)" -rd cells="$(GDS_FILES)" \
@@ -184,14 +196,14 @@ $(PLACED_NETLIST): $(RESULTS_DIR)/3_2_place.odb $(FLOW_DIR)/common/netlist.tcl
 view_libs         = $(subst _SS_,_$(1)_,$(LIB_FILES))
 
 abstract: $(RESULTS_DIR)/acq_port.lef
-$(RESULTS_DIR)/acq_port.lef: $(RESULTS_DIR)/3_2_place.odb $(FLOW_DIR)/$(LEVEL)/abstract.tcl
+$(RESULTS_DIR)/acq_port.lef: $(RESULTS_DIR)/3_2_place.odb $(SETTINGS)/abstract.txt
 	$(call layout_step,abstract,3_abstract_slow,WRITE_VIEWS=1 VIEW_ROLE=slow LOAD_DB=$< $(PNR))
 	$(call layout_step,abstract,3_abstract_typical,WRITE_VIEWS=1 VIEW_ROLE=typical LIB_FILES="$(call view_libs,TT)" LOAD_DB=$< $(PNR))
 	$(call layout_step,abstract,3_abstract_fast,WRITE_VIEWS=1 VIEW_ROLE=fast LIB_FILES="$(call view_libs,FF)" LOAD_DB=$< $(PNR))
 
 # The routed views take the same names as the placed ones, which they
 # replace; each corner has a session of its own, on extracted wires.
-$(RESULTS_DIR)/6_views.done: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/$(LEVEL)/abstract.tcl
+$(RESULTS_DIR)/6_views.done: $(RESULTS_DIR)/6_final.odb $(SETTINGS)/abstract.txt
 	$(call layout_step,abstract,6_views_slow,WRITE_VIEWS=1 VIEW_ROLE=slow CLOCK_TREE_BUILT=1 VIEW_EXTRACT=1 LOAD_DB=$< $(PNR))
 	$(call layout_step,abstract,6_views_typical,WRITE_VIEWS=1 VIEW_ROLE=typical CLOCK_TREE_BUILT=1 VIEW_EXTRACT=1 LIB_FILES="$(call view_libs,TT)" LOAD_DB=$< $(PNR))
 	$(call layout_step,abstract,6_views_fast,WRITE_VIEWS=1 VIEW_ROLE=fast CLOCK_TREE_BUILT=1 VIEW_EXTRACT=1 LIB_FILES="$(call view_libs,FF)" LOAD_DB=$< $(PNR))
