@@ -88,7 +88,17 @@ dict for {index iterm} $sram_pins {
       }
     }
   }
-  $iterm connect $branch
+
+  # A buffer beside the clock pin keeps the SRAM's edge sharp at the end of
+  # the channel wire, which alone gave 147 ps of slew at SS.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [setting SRAM_CLOCK_BUFFER]] clkbuf_sram_$index]
+  set sram_net [odb::dbNet_create $block clk_sram_$index]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
   puts [format "cts: SRAM %s on %s above leaf %s, leaf driver %.1f um from its pin" $index \
     [$branch getName] [$leaf getName] [expr {[lindex $best 0] / double($dbu)}]]
 }

@@ -260,43 +260,55 @@ if {"west" in $guides} {
 # ----------------------------------------------------------------------------
 # M7 tracks kept for the chip's buses
 # ----------------------------------------------------------------------------
-# A third of the M7 tracks, rounded up to whole tracks, goes in evenly spaced
-# stripes. The SRAM buses
-# leave each channel downwards, and its 12 um mouth has barely enough
-# vertical tracks, so the pitch (in whole M7 tracks, near the nominal one)
-# and the phase are chosen to leave both mouths between two stripes.
+# A third of the M7 tracks goes in evenly spaced stripes of whole tracks,
+# counted over the die, where the outer stripes are cut by its edges. The
+# SRAM buses leave each channel downwards, and its 12 um mouth has barely
+# enough vertical tracks, so the pitch (in whole M7 tracks, near the nominal
+# one) and the phase are chosen to leave both mouths between two stripes.
 set m7 [$tech findLayer M7]
 set track [expr {double([$m7 getPitchX]) / $dbu}]
 set nominal [setting FP_M7_STRIPE_PITCH]
+
+proc m7_kept {pitch phase width} {
+  set kept 0.0
+  for {set x [expr {$phase - $pitch}]} {$x < $::die_urx} {set x [expr {$x + $pitch}]} {
+    set kept [expr {$kept + max(0.0, min($x + $width, $::die_urx) - max($x, 0.0))}]
+  }
+  return [expr {$kept / $::die_urx}]
+}
+
 set best {}
 for {set n [expr {int(0.9 * $nominal / $track)}]} {$n <= int(1.1 * $nominal / $track)} {incr n} {
   set pitch [expr {$n * $track}]
-  set width [expr {ceil($n / 3.0) * $track}]
-  set run {}
-  for {set phase 0.0} {$phase < $pitch} {set phase [expr {$phase + $track / 4}]} {
-    set clear 1
-    foreach channel $sram_channels {
-      lassign $channel west east
-      set gap_start [expr {fmod($west - $phase + 100 * $pitch, $pitch)}]
-      if {$gap_start < $width || $gap_start + ($east - $west) > $pitch} {
-        set clear 0
-        break
+  foreach extra {0 1} {
+    set width [expr {(ceil($n / 3.0) + $extra) * $track}]
+    set run {}
+    for {set phase 0.0} {$phase < $pitch} {set phase [expr {$phase + $track / 4}]} {
+      set clear 1
+      foreach channel $sram_channels {
+        lassign $channel west east
+        set gap_start [expr {fmod($west - $phase + 100 * $pitch, $pitch)}]
+        if {$gap_start < $width || $gap_start + ($east - $west) > $pitch} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear && [m7_kept $pitch $phase $width] >= 1.0 / 3.0} {
+        lappend run $phase
       }
     }
-    if {$clear} {
-      lappend run $phase
-    }
-  }
-  if {[llength $run] > 0} {
-    set phase [lindex $run [expr {[llength $run] / 2}]]
-    set cost [expr {abs($pitch - $nominal)}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $pitch $phase $width]
+    if {[llength $run] > 0} {
+      set phase [lindex $run [expr {[llength $run] / 2}]]
+      set cost [expr {abs($pitch - $nominal) + $extra * $track}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $pitch $phase $width]
+      }
+      break
     }
   }
 }
 if {$best eq ""} {
-  error "floorplan: no M7 stripe pitch near $nominal um leaves both SRAM channel mouths free"
+  error "floorplan: no M7 stripe pitch near $nominal um keeps a third of the tracks and leaves both SRAM channel mouths free"
 }
 lassign $best -> stripe_pitch phase stripe_width
 
