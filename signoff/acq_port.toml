@@ -74,6 +74,13 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 # ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The partition's testbench runs inside the top, whose SRAMs it needs.
+[[macro]]
+name = "fakeram_256x128"
+
+# ----------------------------------------------------------------------------
 # Scan, added by the layout flow
 # ----------------------------------------------------------------------------
 [[inserted]]
@@ -81,3 +88,28 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chains stitched after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.time_gray", "u_cdc.u_request_mailbox.request_toggle", "u_cdc.u_request_mailbox.acknowledge_toggle",
+          "u_cdc.u_response_mailbox.request_toggle", "u_cdc.u_response_mailbox.acknowledge_toggle", "u_burst_ctrl.status"]
+reason = "time count in Gray code, mailbox toggles and the port status, which changes only between bursts, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.beat*", "u_cdc.message_type"]
+reason = "request message words, held in the core domain from the request toggle until its acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.response_kind", "u_cdc.response_quality", "u_cdc.response_tag", "u_cdc.response_word"]
+reason = "response words, held in the port domain from the response toggle until its acknowledge returns"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "rst_core_n"]
+modes  = ["high_rate", "low_rate"]
+reason = "resets, asserted asynchronously and released through a reset synchronizer in each domain that they clear"

@@ -2,7 +2,7 @@
 # aladfar_acq.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/aladfar_acq.limits.toml"
+include = ["signoff/aladfar_acq.limits.toml", "signoff/aladfar_acq.power.toml"]
 design  = "design.json"
 patience = 4
 
@@ -61,3 +61,31 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*", "p*_scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chains stitched after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "p*_rst_n"]
+to     = ["u_core_reset.rst", "u_core_reset.stage", "u_port_reset_sync.stage"]
+modes  = ["high_rate", "low_rate"]
+reason = "resets, asserted asynchronously and released through the core domain's reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "p*_rst_n"]
+to     = ["u_port*.rst_core_n", "u_port*.rst_n"]
+reason = "resets into the partitions, where each passes a reset synchronizer in every domain that it clears (the partition's own crossing list)"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_axis_rx.time_count", "u_state_engine.u_req_tx.req_valid", "u_state_engine.u_req_tx.req_data",
+          "u_state_engine.g_rsp[*].u_rsp_rx.rsp_credit", "g_spine[*].u_req_stage.g_regs.flags", "g_spine[*].u_req_stage.g_regs.data"]
+to     = ["u_port*.time_count", "u_port*.req_valid", "u_port*.req_data", "u_port*.rsp_credit"]
+reason = "core-clock registers into partition pins, which the partition view clocks by clk_core and by scan_clk through its test mux; one of the two is live in each mode, and the SDC times these paths as synchronous"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_port*.req_credit", "u_port*.port_status", "u_port*.rsp_data", "u_port*.rsp_valid"]
+reason = "partition outputs on clk_core (scan_clk in shift) into core-clock registers, timed as synchronous by the SDC; the port status leaves the partition through its own synchronizer"

@@ -13,7 +13,7 @@ TOP_STAGE   = cd $(CURDIR) && env $(if $(2),-u LOAD_NETLIST LOAD_DB=$(2),LOAD_NE
               $(TOP_TIMER) -o $(TOP_BUILD)/logs/$(1).time \
               $(TOP_PNR) -log $(TOP_BUILD)/logs/$(1).log $(TOP_SCRIPTS)/$(1).tcl
 
-.PHONY: standin-top synth-top floorplan-top place-top groute-top pictures-top script-top \
+.PHONY: power-sources-top standin-top synth-top floorplan-top place-top groute-top pictures-top script-top \
         cts-top route-top finish-top gds-top back-end-top
 
 # ----------------------------------------------------------------------------
@@ -43,6 +43,13 @@ floorplan-top:
 	$(call TOP_STAGE,pins,$(TOP_BUILD)/2_1_floorplan.odb)
 	$(call TOP_STAGE,pdn,$(TOP_BUILD)/2_2_pins.odb)
 	$(MAKE) -f $(TOP_SCRIPTS)/top.mk TOP_BUILD=$(TOP_BUILD) PICTURE=2_3_pdn pictures-top
+	cmp $(TOP_BUILD)/power_sources.toml $(POWER_SOURCES) \
+	  || { echo "$(POWER_SOURCES) is not the grid's: make power-sources-top"; exit 1; }
+
+# The sign-off configuration's feed points, written by the grid step
+POWER_SOURCES = signoff/aladfar_acq.power.toml
+power-sources-top:
+	cp $(TOP_BUILD)/power_sources.toml $(POWER_SOURCES)
 
 place-top:
 	$(call TOP_STAGE,place,$(TOP_BUILD)/2_3_pdn.odb)
