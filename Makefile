@@ -8,11 +8,13 @@ SHELL        := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/reports.mk
+include scripts/flat.mk
 
 OWN          := scripts/own_check.sh
 TOP_MAKE     := $(MAKE) --no-print-directory -f flow/aladfar_acq/top.mk
 SIGNOFF      := signoff run
-CI_FUNCTION  ?= lock,design,bench,mutants
+CI_FUNCTION  ?= lock,design,bench,coverage,mutants
 
 .PHONY: help ci readme-picture bench-4state rate-change model unit unit-ekf unit-port unit-top function early early-port early-top \
         flow-port port flow-top check-top signoff
@@ -32,6 +34,7 @@ help:
 	@echo "make top         top from synthesis to routed database and GDS"
 	@echo "make signoff-top sign-off of the top's layout (timing, layout checks)"
 	@echo "make early       early sign-off (constraints, taps) of both levels"
+	@echo "make signoff     whole sign-off runs at both levels and the project's own checks"
 
 # ----------------------------------------------------------------------------
 # Model
@@ -122,6 +125,24 @@ top-back-end:
 
 signoff-top:
 	$(SIGNOFF) signoff/aladfar_acq.toml --only slack,electrical,clocks,placement,macros,routing,grid --out build/flow_top/signoff_top
+
+# ----------------------------------------------------------------------------
+# Sign-off: a whole run at each level, the partition first, then the
+# project's own checks. Every part runs; the target fails if any part did.
+# ----------------------------------------------------------------------------
+.PHONY: signoff-runs
+signoff-runs:
+	status=0; \
+	$(SIGNOFF) signoff/acq_port.toml || status=1; \
+	$(SIGNOFF) signoff/aladfar_acq.toml || status=1; \
+	exit $$status
+
+signoff:
+	status=0; \
+	for target in signoff-runs scan-sim xsim reports flat; do \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
