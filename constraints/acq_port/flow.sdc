@@ -20,6 +20,7 @@ set_clock_groups -logically_exclusive -group [get_clocks scan_clk] \
 set_clock_groups -logically_exclusive -group [get_clocks clk_rx_h] -group [get_clocks clk_rx_l]
 
 set port_clocks [list clk_rx_h $high_period clk_rx_l $low_period]
+set pin_clocks  $port_clocks
 source constraints/acq_port/interface.sdc
 source constraints/acq_port/crossings.sdc
 

@@ -32,6 +32,7 @@ set_clock_uncertainty -setup 28.24 [get_clocks clk_port]
 set_clock_uncertainty -hold  8.0   [get_clocks clk_port]
 
 set port_clocks [list clk_port $high_period]
+set pin_clocks  [list clk_rx_h $high_period]
 source constraints/acq_port/interface.sdc
 source constraints/acq_port/crossings.sdc
 

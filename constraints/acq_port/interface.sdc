@@ -3,7 +3,8 @@
 # ============================================================================
 #
 # Read by the functional modes and the flow after their clocks and case
-# analysis. port_clocks holds {clock period} pairs of the port domain.
+# analysis. port_clocks holds {clock period} pairs of the port domain, and
+# pin_clocks those of the rate clocks at their pins.
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -20,13 +21,15 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 # North inputs and seed outputs, port clock
 # ----------------------------------------------------------------------------
-# These count from the clock at the partition pin, not from the mean
+# These count from the rate clock at the partition pin, not from the mean
 # arrival: the top sees the partition's insertion delay inside its view.
+# The front end launches on that clock, so the rate mux's generated clock,
+# whose edge leaves the mux later, would move the launch along with it.
 set north_inputs [get_ports {rx_sym[*] rx_valid rx_sob rx_sob_lane[*]}]
 set seed_outputs [get_ports {seed[*] seed_valid}]
 set port_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 
-foreach {clock period} $port_clocks {
+foreach {clock period} $pin_clocks {
   set_input_delay  -clock $clock -add_delay -max [expr {0.50 * $period}] $north_inputs
   set_input_delay  -clock $clock -add_delay -min 0.0 $north_inputs
   set_output_delay -clock $clock -add_delay -max [expr {0.60 * $period}] $seed_outputs

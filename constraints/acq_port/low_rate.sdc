@@ -32,6 +32,7 @@ set_clock_uncertainty -setup 56.48 [get_clocks clk_port]
 set_clock_uncertainty -hold  8.0   [get_clocks clk_port]
 
 set port_clocks [list clk_port $low_period]
+set pin_clocks  [list clk_rx_l $low_period]
 source constraints/acq_port/interface.sdc
 source constraints/acq_port/crossings.sdc
 
