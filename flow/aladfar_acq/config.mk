@@ -59,6 +59,8 @@ export SITE_WIDTH         = 0.054
 export FP_CORE_MARGIN_X   = 1.296
 # rows left out over the partitions for the north pins, then under the spine
 export CORE_MARGIN_ROWS   = 8 4
+# rows over the partitions for the north ports' buffers
+export FP_NORTH_BAND_ROWS = 12
 export FP_SPINE_HEIGHT    = 52
 # eight partitions, four SRAMs and their channels need at least this width
 export CORE_MIN_WIDTH     = 600
@@ -179,6 +181,12 @@ export SCAN_PORT_CHAINS   = none
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+# test mux cells held beside the clk_core pin through global placement
+export CLOCK_ANCHORS      = clk_core:south
+export CLOCK_ANCHOR_DEPTH = 1
+export CLOCK_ANCHOR_GROUPS = clk_core=^u_core_clk_mux\.
+export PORT_BUFFER        = BUFx4_ASAP7_75t_R
+export PORT_BUFFER_SKIP   = ^(clk_core|scan_clk|p[0-7]_clk_rx_[hl])$$
 export PLACE_DENSITY      = 0.55
 export PLACE_SEED         = 1
 export PLACE_SLACK_TARGET = 47

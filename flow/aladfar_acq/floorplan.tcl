@@ -83,11 +83,12 @@ foreach channel $channels {
   }
 }
 
-# south to north: spine, partitions flush with the core's north edge, pin
-# gap; the spine's top lies on the row and M4 grids for the SRAM pins
+# south to north: spine, partitions, a band of rows for the north port
+# buffers, pin gap; the spine's top lies on the row and M4 grids for the
+# SRAM pins
 set core_lly [expr {$south_rows * $grid_y}]
 set spine_top [snap_up [expr {$core_lly + [setting FP_SPINE_HEIGHT]}] 2.16]
-set core_ury [expr {$spine_top + [snap_up $partition_height $grid_y]}]
+set core_ury [expr {$spine_top + [snap_up $partition_height $grid_y] + [setting FP_NORTH_BAND_ROWS] * $grid_y}]
 set die_ury  [expr {$core_ury + $north_rows * $grid_y}]
 
 puts [format "floorplan: partition %.3f x %.3f, SRAM %.3f x %.3f" \
@@ -128,16 +129,18 @@ foreach side {WEST EAST} positions [list $west_sram_x $east_sram_x] {
 }
 
 # ----------------------------------------------------------------------------
-# Rows: the spine everywhere, above it only the SRAM channels
+# Rows: the spine and the north band everywhere, between them only the
+# SRAM channels
 # ----------------------------------------------------------------------------
-# The partition channels, the strips beside and over the SRAMs and the
-# north gap stay free of cells, so rows there are removed.
+# The partition channels and the strips beside the SRAMs stay free of
+# cells, so rows there are removed.
+set band_bottom [expr {$spine_top + [snap_up $partition_height $grid_y]}]
 set site [[lindex [$block getRows] 0] getSite]
 set row_orient {}
 foreach row [$block getRows] {
   set y [lindex [$row getOrigin] 1]
   dict set row_orient $y [$row getOrient]
-  if {[um $y] >= $spine_top - 1e-6} {
+  if {[um $y] >= $spine_top - 1e-6 && [um $y] < $band_bottom - 1e-6} {
     odb::dbRow_destroy $row
   }
 }

@@ -13,7 +13,8 @@ proc clock_path_cells {port depth} {
     foreach net $frontier {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || [$inst findITerm CLK] ne "NULL" || $inst in $cells} {
+        if {[$iterm isOutputSignal] || [$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]
+            || $inst in $cells} {
           continue
         }
         lappend cells $inst
