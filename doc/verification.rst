@@ -31,8 +31,9 @@ sequencer                walks the records of the run in order: packets, descrip
 ``s_axis`` driver        one beat a cycle; a descriptor leaves at its planned lead
                          before the grant start, or at once for the earliest lead
 port drivers (8)         preamble of 1,024 symbols on the clock of the descriptor's
-                         rate, marker at the grant start (plus a planned offset), the
-                         16 captured symbols from the record, random QPSK elsewhere
+                         rate (on ``scan_clk`` in test mode), marker at the grant start
+                         (plus a planned offset), the 16 captured symbols from the
+                         record, random QPSK elsewhere
 ``m_axis`` monitor       random ``m_axis_tready`` (30 % low) or held low; matches each
                          report to the oldest open descriptor of its port (a DROP_FULL
                          may come ahead of the reports of earlier descriptors)
@@ -41,6 +42,9 @@ seed monitors (8)        match each ``pN_seed`` pulse to an expected seed of the
 ready monitor            ``s_axis_tready`` low only in reset, for the release delay, and
                          within 70 cycles of a SET_FILTER beat for at most 64 cycles in a
                          row; low in the cycle after the last beat of a SET_FILTER
+test-mode sequence       every reset, ``test_mode`` high and ``clk_core`` stopped, then
+                         one descriptor, burst, seed and DONE counted in ``scan_clk``
+                         cycles; ends the run
 watchdog                 ends a run at ``+watchdog_us`` (120 us by default)
 ======================== ================================================================
 
@@ -143,10 +147,17 @@ silent_late     a silent ONU and then the shortest grant at the other rate (both
                 descriptor 100 cycles after its grant start, markers 100 port cycles early
                 and late (NO_BURST), 40 port cycles early and 20 or 40 late (taken);
                 markers 2^k + 3 time units ahead of the start on every port (k from
-                3 to 22), ended by a SET_TIME past the start (NO_BURST)
+                3 to 22), ended by a SET_TIME past the start (NO_BURST); then filter
+                constants next to a rounding step (Q angle 80, Q phase 4,120, Q freq
+                20, each from 16 to 31 above a multiple of 64, so that ``round(q / 64)``
+                at scale step 1 rounds down) on every port, and increments of
+                exponent 1 and mantissa 15 (rate 0x02F, gap 1) over saved variances
+                of prior scale 7, which convert to ``round(47 / 32)``
 overflow        eight descriptors for port 0 and one for port 5 at once (DROP_FULL, no      R5, C5
                 stall), then 16 reports waiting with ``m_axis_tready`` low and four more
-                discarded (LOST 4), and the saved words of the lost DONEs checked
+                discarded (LOST 4), and the saved words of the lost DONEs checked; then
+                every reset, ``test_mode`` high with ``scan_en`` low and ``clk_core``
+                stopped, and one burst on port 3 on ``scan_clk`` alone (seed and DONE)
 lanes           ``rx_sob_lane`` 0 to 23 at both rates; ONUs 0, 1, 2, 4, ..., 64 on every    R12, R13
                 port written and read back, so that every SRAM address bit and both
                 ports of each SRAM are told apart; quality codes 3 and 10 to 14 on
@@ -198,11 +209,19 @@ left to the unit testbenches of the partition and the top.
   reset in the middle of a message, other than through the results of the
   following bursts.
 * Saturation of the LOST count.
-* Scan: ``scan_en`` and ``test_mode`` stay low, and the scan outputs are not
-  checked.
-* Quality codes 0 to 2 and 15. No set of captured symbols that was tried
-  gives a quality of 8,192 or more (the largest found is about 5,400), and
-  the symbols that follow the prediction still leave a quality of 2 or more.
+* Scan shift: ``scan_en`` stays low, and the scan outputs are not checked.
+  ``test_mode`` rises once, at the end of ``overflow``. There every reset is
+  asserted, ``clk_core`` stops and the port clocks keep running, because the
+  glitch-free rate multiplexer is clocked by them and not by ``scan_clk``
+  (interface specification, section 5.1). The descriptor, the marker at its
+  grant start and the 800-cycle seed limit are then counted in ``scan_clk``
+  cycles.
+* Quality codes 0 to 2 and 15, and the saturation of the quality at
+  0xFFFF. Each update adds at most 4 x 2^17 / 2^7 = 4,096 to half the
+  running word, so the quality never exceeds 8,192 and codes 0 and 1 and
+  the saturation cannot occur. No set of captured symbols that was tried
+  gives 8,192 (the largest found is about 5,400), and the symbols that
+  follow the prediction still leave a quality of 2 or more.
 * The phase of a port's core clock against ``clk_core``, because a shift by
   half a cycle moves no result at the pins, and the clock gate of the input
   register, which only saves power.
@@ -213,8 +232,8 @@ left to the unit testbenches of the partition and the top.
 
 The sign-off list holds the ten runs above. Two more draws of the reset
 points (``+test=reset_core +seed=2`` and ``+test=reset_both +seed=3``) fit in
-the limit of twelve runs. A passing run takes at most about 3 s in Verilator
-on the full design, and all twelve together about 18 s.
+the limit of twelve runs. A passing run takes at most about 4 s in Verilator
+on the full design, and all twelve together about 27 s.
 
 5 Running
 =========

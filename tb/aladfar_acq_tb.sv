@@ -21,6 +21,7 @@ module aladfar_acq_tb;
   localparam int K_RST_RELEASE = 6;
   localparam int K_TREADY      = 7;
   localparam int K_MISC        = 8;
+  localparam int K_SCAN        = 9;
   localparam int K_END         = 15;
 
   localparam int F_REL           = 1 << 0;
@@ -84,6 +85,7 @@ module aladfar_acq_tb;
   int           half_ps;
   real          half_ns;
   bit           clocks_ready = 1'b0;
+  bit           core_stopped = 1'b0;
   bit           verbose = 1'b0;
   bit           fill_captured = 1'b0;
   int unsigned  rng_state;
@@ -125,7 +127,7 @@ module aladfar_acq_tb;
     clk_core = 1'b0;
     wait (clocks_ready);
     #((rnd_below(2 * half_ps)) / 1000.0);
-    forever #(half_ns) clk_core = ~clk_core;
+    forever #(half_ns) clk_core = core_stopped ? 1'b0 : ~clk_core;
   end
 
   initial begin
@@ -188,6 +190,10 @@ module aladfar_acq_tb;
   int           lost_skipped;
   int           known_rate [8];
   bit           stray_request [8];
+  bit           scan_request [8];
+  bit           scan_seed_seen [8];
+  logic [127:0] scan_seed [8];
+  bit [383:0]   scan_symbols;
   bit           stray_rate [8];
   int           driver_busy [8];
   int           seed_events [8];
@@ -509,7 +515,9 @@ module aladfar_acq_tb;
     endfunction
 
     task automatic step_clock(input bit rate_low);
-      if (rate_low)
+      if (test_mode === 1'b1)
+        @(negedge scan_clk);
+      else if (rate_low)
         @(negedge clk_rx_l);
       else
         @(negedge clk_rx_h);
@@ -570,6 +578,13 @@ module aladfar_acq_tb;
           drive_burst(-1, stray_rate[p], rnd_below(24), A_BURST, 0, {12{rnd()}});
           driver_busy[p] = 0;
         end
+        if (scan_request[p]) begin
+          scan_request[p] = 0;
+          driver_busy[p] = 1;
+          step_clock(1'b0);
+          drive_burst(-1, 1'b0, int'(rnd_below(24)), A_BURST, 0, scan_symbols);
+          driver_busy[p] = 0;
+        end
         if (burst_queue[p].size() == 0)
           continue;
         id = burst_queue[p][0];
@@ -591,7 +606,11 @@ module aladfar_acq_tb;
 
     // seeds at the pins
     always @(posedge seed_valid) begin
-      if (monitors_on) begin
+      if (test_mode === 1'b1) begin
+        #0.001;
+        scan_seed[p] = seed;
+        scan_seed_seen[p] = 1;
+      end else if (monitors_on) begin
         realtime rise;
         realtime width;
         logic [127:0] value;
@@ -999,6 +1018,104 @@ module aladfar_acq_tb;
       end
   endtask
 
+  // --------------------------------------------------------------------------
+  // test mode: every register on scan_clk
+  // --------------------------------------------------------------------------
+  task automatic scan_cycles(input int cycles);
+    repeat (cycles) @(negedge scan_clk);
+  endtask
+
+  // Every reset is asserted, test_mode rises and clk_core stops, while the
+  // port clocks keep running, because the rate multiplexer still switches
+  // on them. The burst then has to pass the top and the port on scan_clk.
+  task automatic run_scan(input int record);
+    logic [63:0] beat;
+    bit [31:0] expected_report;
+    bit [127:0] expected_seed;
+    int port;
+    int ready_cycle;
+    int cycle;
+    int start;
+    bit reported;
+    beat = word_of(record, 1);
+    port = int'(beat[59:57]);
+    start = int'(beat[23:0]);
+    expected_report = word_of(record, 4)[63:32];
+    expected_seed = {word_of(record, 5), word_of(record, 6)};
+    for (int pair = 0; pair < 8; pair++) begin
+      scan_symbols[384 - 48 * pair - 24 +: 24] = word_of(record, 7 + pair)[55:32];
+      scan_symbols[384 - 48 * pair - 48 +: 24] = word_of(record, 7 + pair)[23:0];
+    end
+
+    // resets, then test mode
+    monitors_on = 0;
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    port_rst_n = 8'h00;
+    core_in_reset = 1;
+    for (int p = 0; p < 8; p++)
+      port_in_reset[p] = 1;
+    s_axis_tvalid = 1'b0;
+    m_axis_tready = 1'b0;
+    wait_cycles(4);
+    test_mode = 1'b1;
+    core_stopped = 1;
+    scan_cycles(40);
+    port_rst_n = 8'hFF;
+    rst_core_n = 1'b1;
+    $display("%0.3f ns: test mode, resets released on scan_clk", $realtime);
+
+    // the time count starts 4 cycles before the first ready cycle
+    cycle = 0;
+    while (s_axis_tready !== 1'b1) begin
+      scan_cycles(1);
+      cycle++;
+      if (cycle > 200) begin
+        fail("test mode: s_axis_tready never rose on scan_clk");
+        return;
+      end
+    end
+    ready_cycle = cycle;
+    s_axis_tdata = beat;
+    s_axis_tlast = 1'b1;
+    s_axis_tvalid = 1'b1;
+    scan_cycles(1);
+    cycle++;
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+
+    // marker at the grant start, counted in scan_clk cycles
+    while (cycle < ready_cycle - 4 + 16 * start - 1) begin
+      scan_cycles(1);
+      cycle++;
+    end
+    scan_seed_seen[port] = 0;
+    scan_request[port] = 1;
+
+    // seed and DONE
+    reported = 0;
+    m_axis_tready = 1'b1;
+    for (int i = 0; i < 1000 && !(reported && scan_seed_seen[port]); i++) begin
+      scan_cycles(1);
+      #0.001;
+      if (m_axis_tvalid === 1'b1) begin
+        if (reported || m_axis_tdata !== expected_report)
+          fail($sformatf("test mode: expected report %s, seen %s", report_text(expected_report),
+                         report_text(m_axis_tdata)));
+        reported = 1;
+      end
+    end
+    if (!scan_seed_seen[port])
+      fail($sformatf("test mode: no seed on port %0d within 1000 scan_clk cycles", port));
+    else if (scan_seed[port] !== expected_seed)
+      fail($sformatf("test mode: port %0d expected seed %032x, seen %032x", port, expected_seed, scan_seed[port]));
+    else
+      seeds_matched++;
+    if (!reported)
+      fail($sformatf("test mode: no report, expected %s", report_text(expected_report)));
+    $display("%0.3f ns: test mode burst done", $realtime);
+  endtask
+
   task automatic finish_run();
     if (finished)
       return;
@@ -1065,6 +1182,7 @@ module aladfar_acq_tb;
       port_release_time[p] = 0;
       port_assert_time[p] = 0;
       stray_request[p] = 0;
+      scan_request[p] = 0;
       seed_events[p] = 0;
       last_sob[p] = 0;
     end
@@ -1117,6 +1235,10 @@ module aladfar_acq_tb;
         K_MISC: begin
           misc_words.push_back(word_of(record, 4)[63:32]);
           misc_masks.push_back(word_of(record, 4)[31:0]);
+        end
+        K_SCAN: begin
+          run_scan(record);
+          finish_run();
         end
         K_END: begin
           sync_quiet();

@@ -30,6 +30,7 @@ K_RST_ASSERT = 5
 K_RST_RELEASE = 6
 K_TREADY = 7
 K_MISC = 8
+K_SCAN = 9
 K_END = 15
 
 # record flags
@@ -156,6 +157,17 @@ class Plan:
 
     def end(self):
         self.record(K_END, note='end')
+
+    def scan_burst(self, port, onu, start):
+        """Every reset, then one burst in test mode on scan_clk alone; ends the run."""
+        self.model.reset_core()
+        symbols = self.symbols(port, onu, False)
+        result = self.model.descriptor(port, onu, False, start, top.BURST, symbols)
+        words = {1: top.descriptor_beat(port, onu, False, start), 4: result['report'] << 32,
+                 5: result['seed'] >> 64, 6: result['seed'] & ((1 << 64) - 1)}
+        for pair in range(8):
+            words[7 + pair] = (symbols[2 * pair] << 32) | symbols[2 * pair + 1]
+        self.record(K_SCAN, words=words, note='test mode: port %d onu %d start 0x%06x on scan_clk' % (port, onu, start))
 
     # ------------------------------------------------------------------
     # descriptors
@@ -395,6 +407,7 @@ def silent_late(plan):
     plan.desc(1, 61, False, start=start + LOW_GRANT, lead=256)
     plan.sync(query=True)
     far_markers(plan, 0x020000)
+    conversion_edges(plan, 0x0500)
     plan.end()
 
 
@@ -431,7 +444,7 @@ def overflow(plan):
     plan.desc(5, 81, False, start=start, lead=256, note='after a lost DONE')
     plan.desc(3, 82, True, start=start + 1, lead=256, note='after a lost DONE')
     plan.sync(query=True)
-    plan.end()
+    plan.scan_burst(3, 84, SCAN_START)
 
 
 def lanes(plan):
@@ -753,6 +766,42 @@ def filter_back_to_back(plan, time0):
     plan.set_time(time1)
     for port in range(8):
         plan.desc(port, 42, port in (3, 6), start=time1 + 40 + 2 * port, lead='earliest', note='after SET_FILTER')
+    plan.sync(query=True)
+
+
+EDGE_CFG = dict(r=8192, q_angle=80, q_phase=4120, q_freq=20)
+EDGE_RATE = 0x02F
+SCAN_START = 24
+
+
+def conversion_edges(plan, block):
+    """Filter constants and increments that sit next to a rounding step of their conversion."""
+    # At scale step 1 each Q is round(q / 64), and q mod 64 from 16 to 31 rounds down.
+    plan.set_time(block << 11)
+    plan.set_filter(EDGE_CFG)
+    plan.sync()
+    for port in range(8):
+        plan.desc(port, 70 + port, port % 2 == 1, start=(block << 11) + 30 + 2 * port, lead=256,
+                  note='Q rounding at scale step 1')
+    plan.sync()
+
+    # Increments (e, m) = (1, 15) at prior scale 7 convert to round(47 / 32) = 1.
+    plan.set_filter(SMALL_CFG)
+    plan.set_inflation([EDGE_RATE] * 5)
+    plan.sync()
+    for port in range(8):
+        plan.desc(port, 80 + port, port % 2 == 0, start=(block << 11) + 200 + 2 * port, lead=256,
+                  note='small saved variances')
+    plan.sync()
+    block += 1
+    plan.set_time(block << 11)
+    plan.sync()
+    for port in range(8):
+        result = plan.desc(port, 80 + port, port % 2 == 1, start=(block << 11) + 30 + 2 * port, lead=256,
+                           note='increment at a rounding step')
+        codes = formats.unpack_saved(result['prior'])['variances'] + result['increments']
+        assert result['gap'] == 1 and kfilter.prior_scale(codes) == 7, (port, result['gap'])
+        assert all(code == EDGE_RATE for code in result['increments'])
     plan.sync(query=True)
 
 
