@@ -387,6 +387,10 @@ spine          52 high, full length             ``state_engine`` and ``desc_queu
                                                 spine stages, seed routes to the south edge
 ============== ================================ ======================================================
 
+Every switching port of the top has a buffer. The north ports' buffers
+stand in a band of twelve cell rows between the partitions and the north
+pins, which holds nothing else, and the others stand in the spine.
+
 The SRAMs stand above the spine in the end bands. The macro blocks M1 to M4
 only, so its buses leave the channel over the macros on M5 to M7. Inside a
 partition the boundary register lies along the north edge, the filter in

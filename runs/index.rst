@@ -33,9 +33,13 @@ T6    aladfar_acq  0cdc262   routed       +8.6      0            +12.7          
 P5    acq_port     0cdc262   routed       -16.6     -0.43        +10.0   0        0           7,004
 P6    acq_port     a0ff754   routed       -24.5     -0.10        +10.8   0        0           6,978
 T7    aladfar_acq  a0ff754   routed       +27.5     0            +15.8            0
+P7    acq_port     e008248   routed       +2.4      0            +10.5   0        0           6,932
+T8    aladfar_acq  90746f9   routed       +45.1     0            +10.5            0
+T9    aladfar_acq  e118f27   routed       +31.5     0            +8.6             0
+T10   aladfar_acq  535ef63   routed       +12.6     0            +8.4             0
 ===== ============ ========= ============ ========= ============ ======= ======== =========== ==========
 
-T6, P5, P6 and T7 are timed on the routed tree and extracted wires, and
+T6 to T10 and P5 to P7 are timed on the routed tree and extracted wires, and
 their hold column is the fast corner (FF). P6 and T7 are the rebuild after
 the test clock mux was made of named cells (record ``P6_T7_test_mux.rst``).
 
@@ -53,4 +57,6 @@ the test clock mux was made of named cells (record ``P6_T7_test_mux.rst``).
 - ``T6_top_back_end.rst``: clock tree, routing and GDS of the top.
 - ``P5_partition_route.rst``: the partition from placement to GDS.
 - ``P6_T7_test_mux.rst``: scan_clk leaked through the mapped test muxes.
+- ``P7_T10_second_pass.rst``: the partition's tree and north budgets, the top's
+  scan chains, M7 share, SRAM clock buffers and port buffers.
 - ``signoff_excerpts.rst``: verdict lines of the sign-off runs.
