@@ -118,7 +118,7 @@ readme-picture:
 .PHONY: top top-back-end signoff-top
 
 top:
-	$(TOP_MAKE) synth-top floorplan-top place-top groute-top back-end-top
+	$(TOP_MAKE) synth-top floorplan-top place-top groute-top back-end-top views-top
 
 top-back-end:
 	$(TOP_MAKE) back-end-top

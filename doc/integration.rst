@@ -11,8 +11,10 @@ Aladfar-ACQ integration notes
 
 Aladfar-ACQ is delivered as one hard block, ``aladfar_acq``, with its eight
 port partitions and four SRAMs placed inside. The views are listed in the
-following table. The Makefile rebuilds every view from a checkout with the
-installed tools, and none of them is kept in the repository.
+following table. ``make top`` rebuilds every view from a checkout with the
+installed tools into ``build/flow_top/views``, and none of them is kept in
+the repository. The north-edge pin order and the clock report are also
+committed, as generated, in ``doc/reports``.
 
 ===================== =========================================================================
 View                  Content
