@@ -6,7 +6,31 @@
 Excerpts of the sign-off reports
 =====================================
 
-1 Function, top level
+1 Whole run, acq_port
+=====================
+
+``signoff run signoff/acq_port.toml --record`` on the routed partition of run
+P7, at commit 3ae041d, in 33 minutes::
+
+    PASS  lock, placement, size, structure, grid, crossings, design, lvs,
+          electrical, parasitics, corners, slack (51 of 51), equiv, bench,
+          coverage, routing, drc, rtl, gatesim (24 of 24), power, ir,
+          mutants, clocks, constrained, exceptions, sdc
+    N/A   frozen, rebuilt, antenna, macros, levels, goals, faults, record
+    figures: synth_cells=39028 placed_cells=48273 cell_area_um2=6931.6
+             utilisation_pct=68.9 setup_slack_ns=0.006156 hold_slack_ns=0.01151
+             power_mw=18.04 ir_drop_pct=0.316 mutants_percent=86.7
+             control_mutants_percent=85.0 lines_percent=98.7
+             branches_percent=95.9 clock_slew_ps=58.0 router_violations=0
+    SIGNOFF PASS acq_port: 26 passed; not applicable: frozen, macros, antenna,
+          rebuilt, levels, goals, faults, record
+
+The run before it, on the same layout, failed setup by 35.7 ps on a north
+input (the budgets named the rate mux's generated clock), caught 24 of 30
+mutants, and found the early port registers more than 47 ps from the mean
+arrival. The record ``P7_T10_second_pass.rst`` gives the fixes.
+
+2 Function, top level
 =====================
 
 ``signoff run signoff/aladfar_acq.toml --only lock,design,bench,mutants``,
@@ -22,7 +46,7 @@ With the testbench cases of commit 02f69f3 the mutation check caught 25 of
 30 over all modules and 17 of 20 in control logic. Its proof step was
 stopped both times (yosys exited with -9).
 
-2 Early runs on the placed levels
+3 Early runs on the placed levels
 =================================
 
 ``make early`` at commit 80388f2::
@@ -32,7 +56,7 @@ stopped both times (yosys exited with -9).
     aladfar_acq  PASS lock, placement, constrained (26), exceptions (3), sdc (46)
                  SIGNOFF PARTIAL aladfar_acq
 
-3 Timing and layout groups on the routed levels
+4 Timing and layout groups on the routed levels
 ===============================================
 
 ``signoff run signoff/aladfar_acq.toml --only
