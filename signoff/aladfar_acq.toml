@@ -89,3 +89,11 @@ reason = "core-clock registers into partition pins, which the partition view clo
 scheme = "other"
 from   = ["u_port*.req_credit", "u_port*.port_status", "u_port*.rsp_data", "u_port*.rsp_valid"]
 reason = "partition outputs on clk_core (scan_clk in shift) into core-clock registers, timed as synchronous by the SDC; the port status leaves the partition through its own synchronizer"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tdata[16]", "m_axis_tdata[17]"]
+reason = "bits 17:16 of every status report are zero (interface specification, status reports)"

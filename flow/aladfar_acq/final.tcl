@@ -8,6 +8,20 @@ source [file join [file dirname [info script]] clock_report.tcl]
 set dir [results_dir]
 file delete -force $dir/6_final_timing.rpt $dir/6_final_clocks.rpt
 
+# The north band's fence served placement only; OpenROAD's placement check
+# stops on it (a vector range error), so the final database goes without it.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  if {[$group getName] eq "north_band"} {
+    odb::dbGroup_destroy $group
+  }
+}
+foreach region [$block getRegions] {
+  if {[$region getName] eq "north_band"} {
+    odb::dbRegion_destroy $region
+  }
+}
+
 filler_placement [setting FILL_CELLS]
 check_placement -verbose
 
