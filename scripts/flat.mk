@@ -42,8 +42,8 @@ FLAT_LIBS_ff        := $(subst _SS_,_FF_,$(FLAT_LIBS_ss))
 # The sign-off outputs serve once both levels have them, else the flow's.
 FLAT_SIGNOFF_TOP    ?= build/signoff/$(FLAT_TOP)
 FLAT_SIGNOFF_PORT   ?= build/signoff/$(FLAT_PORT)
-FLAT_SIGNOFF_CORNER_ss := slow
-FLAT_SIGNOFF_CORNER_ff := fast
+FLAT_SIGNOFF_CORNER_ss := SS
+FLAT_SIGNOFF_CORNER_ff := FF
 FLAT_SOURCE         ?= $(if $(and $(wildcard $(FLAT_SIGNOFF_TOP)/layout/final.v),\
                        $(wildcard $(FLAT_SIGNOFF_PORT)/layout/final.v)),signoff,flow)
 
@@ -145,3 +145,9 @@ flat-timing-refuses: $(FLAT_INPUTS)
 	  > $(FLAT_REFUSE_DIR)/spef.log 2>&1 && grep -qx "result failed annotation" $(FLAT_REFUSE_DIR)/spef.rpt'
 	$(OWN) flat_timing_refuses_skew bash -c '! $(call flat_session,high_rate,ss,$(FLAT_REFUSE_DIR)/skew.rpt,$(FLAT_REFUSE_SKEW)) \
 	  > $(FLAT_REFUSE_DIR)/skew.log 2>&1 && grep -qx "result failed clk_core" $(FLAT_REFUSE_DIR)/skew.rpt'
+
+# the summary of the last flat-timing run, committed in doc/reports
+.PHONY: flat-doc
+flat-doc:
+	@mkdir -p doc/reports
+	test -s $(FLAT_DIR)/summary.rst && cp $(FLAT_DIR)/summary.rst doc/reports/flat_summary.rst

@@ -6,10 +6,14 @@ include = ["signoff/aladfar_acq.limits.toml", "signoff/aladfar_acq.power.toml"]
 design  = "design.json"
 patience = 4
 
+# the top's build folder; another one serves experiments (-D top_build=...)
+[vars]
+top_build = "build/flow_top"
+
 [files]
-synth = "build/flow_top/synth/synth.v"
-def   = "build/flow_top/6_final.def"
-gds   = "build/flow_top/6_final.gds"
+synth = "$top_build/synth/synth.v"
+def   = "$top_build/6_final.def"
+gds   = "$top_build/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
