@@ -43,6 +43,21 @@ T6 to T10 and P5 to P7 are timed on the routed tree and extracted wires, and
 their hold column is the fast corner (FF). P6 and T7 are the rebuild after
 the test clock mux was made of named cells (record ``P6_T7_test_mux.rst``).
 
+The whole sign-off runs and the project's own checks on the routed
+layouts are listed in the following table.
+
+===== ============ ========= ========================================== ================== ==========================
+Run   Level        Commit    Command                                    Verdict            Record
+===== ============ ========= ========================================== ================== ==========================
+S1    acq_port     3ae041d   ``signoff run signoff/acq_port.toml``      SIGNOFF PASS       ``signoff_excerpts.rst``
+S2    aladfar_acq  5dc9ccb   ``signoff run signoff/aladfar_acq.toml``   SIGNOFF FAIL (ir)  ``signoff_excerpts.rst``
+R1    both         cd29eca   ``make reports``                           port skew missed   ``doc/reports``
+F1    both         8e0b6c8   ``make flat``                              two listed misses  ``doc/reports``
+===== ============ ========= ========================================== ================== ==========================
+
+R1 reads the flow's routed databases of P7 and T10, F1 the sign-off
+netlists and parasitics of S1 and S2.
+
 2 Records
 =========
 

@@ -30,7 +30,33 @@ input (the budgets named the rate mux's generated clock), caught 24 of 30
 mutants, and found the early port registers more than 47 ps from the mean
 arrival. The record ``P7_T10_second_pass.rst`` gives the fixes.
 
-2 Function, top level
+2 Whole run, aladfar_acq
+========================
+
+``signoff run signoff/aladfar_acq.toml --record -j 4`` on the routed top of
+run T10 with the partition of run S1, at commit 5dc9ccb, in 93 minutes::
+
+    PASS  lock, size, structure, design, equiv, placement, bench (32 of 32),
+          crossings, rtl, coverage, gatesim (24 of 24), lvs, parasitics,
+          electrical, slack (60 of 60), corners, power, grid, macros, drc,
+          clocks, exceptions, constrained, sdc, levels, goals
+    FAIL  ir           0 of 2 items passed
+          drop/VDD: 2.911 % (at most 2), 20.4 mV at u_port6 (591.6, 120.69)
+          drop/VSS: 2.9106 % (at most 2), 20.4 mV at u_port7 (674.784, 120.69)
+    OPEN  mutants      1 of 2 items passed
+          all: 83.333 % (at least 85), 25 of 30 caught
+    figures: synth_cells=19415 placed_cells=44340 die 766.854 x 193.32 um
+             setup_slack_ns=0.01809 hold_slack_ns=0.0084 power_mw=184.55
+             lines_percent=98.5 branches_percent=96.1 router_violations=0
+    SIGNOFF FAIL aladfar_acq (not signed off): 27 passed; failed: ir;
+          open: mutants
+
+The drop was not yet in ``signoff/pending`` when the run started, so the
+verdict is FAIL rather than OPEN. Both yosys proof processes of the mutant
+check were stopped by the kernel for memory during the run (their OOM score
+raised, so that the run itself went on).
+
+3 Function, top level
 =====================
 
 ``signoff run signoff/aladfar_acq.toml --only lock,design,bench,mutants``,
@@ -46,7 +72,7 @@ With the testbench cases of commit 02f69f3 the mutation check caught 25 of
 30 over all modules and 17 of 20 in control logic. Its proof step was
 stopped both times (yosys exited with -9).
 
-3 Early runs on the placed levels
+4 Early runs on the placed levels
 =================================
 
 ``make early`` at commit 80388f2::
@@ -56,7 +82,7 @@ stopped both times (yosys exited with -9).
     aladfar_acq  PASS lock, placement, constrained (26), exceptions (3), sdc (46)
                  SIGNOFF PARTIAL aladfar_acq
 
-4 Timing and layout groups on the routed levels
+5 Timing and layout groups on the routed levels
 ===============================================
 
 ``signoff run signoff/aladfar_acq.toml --only
