@@ -104,11 +104,11 @@ early-top:
 	$(SIGNOFF) signoff/aladfar_acq.toml --early build/flow_top/3_place.def --out build/signoff/early_top
 
 # ----------------------------------------------------------------------------
-# README picture, drawn from the top's latest global-route DEF
+# README picture, drawn from the top's routed DEF
 # ----------------------------------------------------------------------------
 readme-picture:
 	mkdir -p build/readme
-	cp build/flow_top/4_groute.def build/readme/aladfar_acq.def
+	cp build/flow_top/6_final.def build/readme/aladfar_acq.def
 	$(TOP_MAKE) TOP_BUILD=build/readme PICTURE=aladfar_acq PICTURE_WIDTH=2400 pictures-top
 	cp build/readme/aladfar_acq.png doc/images/aladfar_acq_layout.png
 
