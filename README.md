@@ -62,6 +62,9 @@ uncertainty, hold at every corner, on extracted wires.
 | Outline | 4:1 | 766.9 x 193.3 um (3.97:1), 0.148 mm2 | top floorplan |
 | Channels | at most 12 um | 6.4 um between partitions, 12.0 um in the SRAM channels | `make reports` |
 | Routing layers | partition M1-M5, top M1-M7, a third of M7 kept | as specified; 33.3% of the M7 width in stripes, no top wire on them | `make reports` |
+| North-edge pin order | per port in port order: symbol bus, valid, burst marker, both clocks | 4,680 north pins in 56 runs, no fault; the table is in `doc/reports/layout.rpt` | `make reports` |
+| Scan chains | every chain shifts through | partition: 4 chains (1,962, 1,962 and 1,961 flops on the port clock, 418 on clk_core); top: 4 own chains of 1,473 to 1,474 flops and the 32 partition chains through its pins | `make scan-sim` |
+| Unknowns after reset | no control output unknown | none, from three random starts | `make xsim` |
 | Static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition 0.32%, top 2.91% on VDD and VSS (missed, listed) | sign-off ir |
 | Power | (no limit) | partition 18.0 mW on the sustained workload, top 184.6 mW with the partitions | sign-off power |
 | Mutants | 85% of 30, 70% of 20 in control logic | partition 86.7% and 85%; top 83.3% (25 of 30, listed) and 85% | sign-off mutants |
