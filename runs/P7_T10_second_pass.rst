@@ -76,3 +76,16 @@ router violations             0, 0     0        0        0        0
 
 The partition run takes 2 minutes 51 seconds from synthesis to GDS and
 views, the top 1 to 3 minutes.
+
+4 Static drop at the top (after S2)
+===================================
+
+The whole sign-off run S2 read 2.91% of static drop on both rails at the
+partitions' centres, where the check draws each partition's 18 mW at one
+node, with the kit's sheet resistances (M6 0.38, M7 to M9 0.401 ohm per
+square). Its own analysis repeated with M6 and M7 made ideal read 0.98%,
+and with M8 and M9 ideal 1.90%. A trial grid in a separate build folder
+(M6 straps of 0.576 um, M7 pairs of 2.0 um, M8 and M9 straps of 2.0 um)
+routed clean, met the limit on VDD, but read the VSS mesh as floating
+(109%) and missed scan-shift hold by 1.7 ps, so it was not adopted. The
+miss stands in ``signoff/pending``.
