@@ -42,3 +42,10 @@ name = ["*"]
 modes = ["low_rate"]
 period_ns = 1.8824
 uncertainty_ns = [0.008, 0.05647]
+
+# Outline at RTL freeze: the partition's start utilization of 58% on the
+# frozen netlist gives 77.0 x 133.9 um (10,310 um2); 1% allows for rounding
+# of the row grid and small netlist changes that a report calls for.
+[[goal]]
+figure = "die_area_um2"
+max = 10420

@@ -78,3 +78,10 @@ max = 800
 [[goal]]
 figure = "bench_max_seed_latency"
 max = 800
+
+# Outline at RTL freeze: eight partitions at 58% start utilization, channels
+# of at most 12 um, the SRAM end bands and the spine give 766.9 x 193.3 um
+# (148,248 um2) at 4:1; 1% allows for rounding of the row grid.
+[[goal]]
+figure = "die_area_um2"
+max = 149800
