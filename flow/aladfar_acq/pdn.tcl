@@ -68,11 +68,53 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 # ----------------------------------------------------------------------------
-# Partitions: their M5 straps meet the top's M6 straps
+# Partitions: denser M6 and M7 over each one
 # ----------------------------------------------------------------------------
-define_pdn_grid -macro -cells [setting FP_PARTITION_MASTER] -name partition \
-  -voltage_domains {CORE} -halo [lrepeat 4 [setting FP_PARTITION_HALO]]
-add_pdn_connect -grid partition -layers {M5 M6}
+# Each partition draws its current from its M5 straps. Over a partition the
+# core grid's M6 gives way to denser and wider pairs, and M7 pairs fill the
+# free width between the reserved stripes, since the top's own routes there
+# are few. The M7 pairs are placed in die coordinates, one grid a partition,
+# because the stripes do not repeat with the partitions.
+set partition_m7 [setting PDN_PARTITION_M7_PAIRS]
+set m7_pair [expr {2 * [setting PDN_PARTITION_M7_WIDTH] + [setting PDN_PARTITION_M7_SPACING]}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne [setting FP_PARTITION_MASTER]} {
+    continue
+  }
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set llx [expr {double([$box xMin]) / $dbu}]
+  set lly [expr {double([$box yMin]) / $dbu}]
+  set urx [expr {double([$box xMax]) / $dbu}]
+  define_pdn_grid -macro -instances $name -name part_$name \
+    -voltage_domains {CORE} -halo [lrepeat 4 [setting FP_PARTITION_HALO]]
+
+  # M6 pairs in the core grid's phase
+  set m6_pitch [setting PDN_PARTITION_M6_PITCH]
+  set core_y0 [expr {double([[$block getCoreArea] yMin]) / $dbu + [setting PDN_M6_OFFSET]}]
+  set m6_offset [expr {fmod($core_y0 - $lly + 100 * $m6_pitch, $m6_pitch)}]
+  add_pdn_stripe -grid part_$name -layer M6 -width [setting PDN_PARTITION_M6_WIDTH] \
+    -spacing [setting PDN_PARTITION_M6_SPACING] -pitch $m6_pitch -offset [format %.3f $m6_offset]
+
+  # M7 pairs, evenly across each free width that lies over the partition
+  foreach start $stripe_starts {
+    set free_x0 [expr {double($start + $stripe_width) / $dbu + [setting PDN_M7_CLEARANCE]}]
+    set free_x1 [expr {double($start) / $dbu + $stripe_pitch - [setting PDN_M7_CLEARANCE]}]
+    set step [expr {($free_x1 - $free_x0 - $m7_pair) / max(1, $partition_m7 - 1)}]
+    for {set k 1} {$k < $partition_m7} {incr k} {
+      set x [expr {$free_x0 + $k * $step}]
+      if {$x < $llx || $x + $m7_pair > $urx} {
+        continue
+      }
+      add_pdn_stripe -grid part_$name -layer M7 -width [setting PDN_PARTITION_M7_WIDTH] \
+        -spacing [setting PDN_PARTITION_M7_SPACING] -pitch 0 -offset [format %.3f [expr {$x - $llx}]] \
+        -number_of_straps 1
+    }
+  }
+  add_pdn_connect -grid part_$name -layers {M5 M6}
+  add_pdn_connect -grid part_$name -layers {M6 M7} -cut_pitch [setting PDN_CUT_PITCH_M6_M7]
+  add_pdn_connect -grid part_$name -layers {M7 M8}
+}
 
 pdngen
 

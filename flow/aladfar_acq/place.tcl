@@ -74,6 +74,7 @@ source [file join [file dirname [info script]] .. common scan.tcl]
 scan_stitch
 
 estimate_parasitics -placement
+eval [setting TOP_REPAIR_SCOPE_CMD]
 repair_design
 detailed_placement
 improve_placement
@@ -99,44 +100,3 @@ puts [format "place: worst slack %.1f ps, total negative slack %.1f ps, %s the t
 
 save_stage 3_place
 
-# ----------------------------------------------------------------------------
-# Static drop at the bumps
-# ----------------------------------------------------------------------------
-# M8 and M9 have no resistance in the platform, and the partitions and SRAMs
-# draw their budgeted power at their pins.
-set_layer_rc -layer M8 -resistance [setting PDN_M8_RESISTANCE]
-set_layer_rc -layer M9 -resistance [setting PDN_M9_RESISTANCE]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq [setting FP_PARTITION_MASTER]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[setting POWER_PARTITION_MW] * 1e-3}]
-  } elseif {$master eq [setting FP_SRAM_MASTER]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[setting POWER_SRAM_MW] * 1e-3}]
-  }
-}
-set supply [setting POWER_SUPPLY]
-set_pdnsim_net_voltage -net VDD -voltage $supply
-set_pdnsim_net_voltage -net VSS -voltage 0.0
-set report [open $dir/3_place_ir.rpt w]
-foreach net {VDD VSS} {
-  analyze_power_grid -net $net -vsrc $dir/bumps_$net.loc -voltage_file $dir/3_place_ir_$net.csv
-  set worst 0.0
-  set pins 0
-  set csv [open $dir/3_place_ir_$net.csv]
-  gets $csv
-  while {[gets $csv line] >= 0} {
-    set volts [lindex [split $line ,] end]
-    set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
-    set worst [expr {max($worst, $drop)}]
-    incr pins
-  }
-  close $csv
-  if {$pins == 0} {
-    error "place: no pin voltages for $net"
-  }
-  set percent [expr {100.0 * $worst / $supply}]
-  puts $report [format "%s: worst drop %.2f mV (%.2f%%) over %d pins, limit %.1f%%" \
-    $net [expr {1000 * $worst}] $percent $pins [setting IR_LIMIT_PCT]]
-  puts [format "place: %s worst drop %.2f%%" $net $percent]
-}
-close $report

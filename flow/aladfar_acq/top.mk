@@ -111,3 +111,8 @@ pictures-top:
 # any script with the top's settings, e.g. SCRIPT=report.tcl LOAD_DB=...
 script-top:
 	cd $(CURDIR) && $(TOP_PNR) $(SCRIPT)
+
+# static drop of a stage, e.g. DROP_DEF=$(TOP_BUILD)/2_3_pdn.def
+drop-top: export DROP_DEF ?= $(TOP_BUILD)/6_final.def
+drop-top:
+	cd $(CURDIR) && $(TOP_VIEWER) -log $(TOP_BUILD)/logs/drop_$(notdir $(basename $(DROP_DEF))).log $(TOP_SCRIPTS)/drop.tcl
