@@ -34,17 +34,18 @@ port drivers (8)         preamble of 1,024 symbols on the clock of the descripto
                          rate (on ``scan_clk`` in test mode), marker at the grant start
                          (plus a planned offset), the 16 captured symbols from the
                          record, random QPSK elsewhere
-``m_axis`` monitor       random ``m_axis_tready`` (30 % low) or held low; matches each
-                         report to the oldest open descriptor of its port (a DROP_FULL
-                         may come ahead of the reports of earlier descriptors)
+``m_axis`` monitor       random ``m_axis_tready`` (30 % low), held low or held high;
+                         matches each report to the oldest open descriptor of its port
+                         (a DROP_FULL may come ahead of the reports of earlier
+                         descriptors)
 seed monitors (8)        match each ``pN_seed`` pulse to an expected seed of the port,
                          measure its latency and check that the seed holds between pulses
 ready monitor            ``s_axis_tready`` low only in reset, for the release delay, and
                          within 70 cycles of a SET_FILTER beat for at most 64 cycles in a
                          row; low in the cycle after the last beat of a SET_FILTER
 test-mode sequence       every reset, ``test_mode`` high and ``clk_core`` stopped, then
-                         one descriptor, burst, seed and DONE counted in ``scan_clk``
-                         cycles; ends the run
+                         a descriptor, burst, seed and DONE on every port, counted in
+                         ``scan_clk`` cycles; ends the run
 watchdog                 ends a run at ``+watchdog_us`` (120 us by default)
 ======================== ================================================================
 
@@ -107,6 +108,10 @@ Reset             Descriptors open at assertion      Accepted outcome
 both              the union of both rows             any of the above
 ================= ================================== ===============================================
 
+Descriptors that a reset is planned to drop carry DROP_RESET as their
+expected report, so their reports are checked exactly and in the order of
+their port's descriptors.
+
 Every burst that has not started when a reset is asserted is withdrawn from
 its port driver. The generator never reuses, after a port reset, an ONU of
 that port that was open at the reset, so the later bursts are checked
@@ -157,7 +162,8 @@ overflow        eight descriptors for port 0 and one for port 5 at once (DROP_FU
                 stall), then 16 reports waiting with ``m_axis_tready`` low and four more
                 discarded (LOST 4), and the saved words of the lost DONEs checked; then
                 every reset, ``test_mode`` high with ``scan_en`` low and ``clk_core``
-                stopped, and one burst on port 3 on ``scan_clk`` alone (seed and DONE)
+                stopped, and one burst on every port at once on ``scan_clk`` alone
+                (seed, its latency and pulse width, and DONE)
 lanes           ``rx_sob_lane`` 0 to 23 at both rates; ONUs 0, 1, 2, 4, ..., 64 on every    R12, R13
                 port written and read back, so that every SRAM address bit and both
                 ports of each SRAM are told apart; quality codes 3 and 10 to 14 on
@@ -172,7 +178,11 @@ reset_port      ``pN_rst_n`` at the minimum length on ports 2 (high rate) and 5 
                 first port cycle after it, a descriptor in the first cycle after it, a
                 word written before it, and the other ports checked throughout; then
                 the same on ports 0 (high rate) and 7 (low rate) with two INITs of
-                the port in flight
+                the port in flight; then twelve times every ``pN_rst_n`` at once at
+                the minimum length, with two INITs in flight and four descriptors
+                queued on every port (48 DROP_RESET, ``m_axis_tready`` held high),
+                and afterwards one burst on every port from a word written before
+                the resets
 reset_both      ``rst_core_n`` with ``p3_rst_n`` together, and ``p5_rst_n`` with            R4, C1, C2
                 ``rst_core_n`` 10 cycles later and released first; a descriptor for port 5
                 in the first ready cycle while port 5 is still in reset (DROP_RESET)
@@ -184,6 +194,19 @@ clear_sweep     a descriptor in the first ready cycle for the last address of th
                 steps with five different moderate rates, and the chained cases of
                 ``rate_change`` at high rate
 =============== =========================================================================== ==============
+
+A reset of one port is drained by the state engine within the first cycles
+of the reset, so its in-flight records are gone long before the reset ends.
+The 48 drops of the resets of every port at once take longer than a reset
+of the minimum length, so the ports that the state engine reaches last still
+hold their records when their reset ends. These records must still be
+reported as DROP_RESET in order, and every port must dispatch and retire
+again afterwards. Because the state engine's position at the assertion
+differs from one reset to the next, the resets are repeated twelve times.
+Each port then has six descriptors outstanding, with four in its queue.
+The MAC sends at most four beyond a running burst, but the queue of four
+and the drops are defined for any traffic (interface specification,
+section 6.1).
 
 Every run checks every seed and every report it causes, the order of the
 reports of each port, the pulse width of ``pN_seed_valid``, that a seed
@@ -213,9 +236,11 @@ left to the unit testbenches of the partition and the top.
   ``test_mode`` rises once, at the end of ``overflow``. There every reset is
   asserted, ``clk_core`` stops and the port clocks keep running, because the
   glitch-free rate multiplexer is clocked by them and not by ``scan_clk``
-  (interface specification, section 5.1). The descriptor, the marker at its
-  grant start and the 800-cycle seed limit are then counted in ``scan_clk``
-  cycles.
+  (interface specification, section 5.1). Every port then gets one
+  descriptor and one burst on ``scan_clk`` alone. The markers at the grant
+  starts, the 800-cycle seed limit and the one-cycle ``pN_seed_valid``
+  pulse are counted in ``scan_clk`` cycles, and each seed and DONE is
+  checked against the model.
 * Quality codes 0 to 2 and 15, and the saturation of the quality at
   0xFFFF. Each update adds at most 4 x 2^17 / 2^7 = 4,096 to half the
   running word, so the quality never exceeds 8,192 and codes 0 and 1 and
@@ -232,8 +257,28 @@ left to the unit testbenches of the partition and the top.
 
 The sign-off list holds the ten runs above. Two more draws of the reset
 points (``+test=reset_core +seed=2`` and ``+test=reset_both +seed=3``) fit in
-the limit of twelve runs. A passing run takes at most about 4 s in Verilator
-on the full design, and all twelve together about 27 s.
+the limit of twelve runs. The run times are given in the following table.
+They were measured with ``signoff run signoff/aladfar_acq.toml --only bench``
+on a machine shared with other jobs (load average about 2), and the total is
+the sign-off's figure ``rtl_simulation_s``, against a limit of 40 s.
+
+=================================== =============== ===============
+Run                                 Simulated (us)  CPU (s)
+=================================== =============== ===============
+``+test=workload``                  5               0.31
+``+test=rate_change``               29              1.55
+``+test=sequences``                 22              1.19
+``+test=silent_late``               14              0.75
+``+test=overflow``                  29              1.24
+``+test=lanes``                     31              1.71
+``+test=reset_core``                24              1.22
+``+test=reset_port``                37              1.95
+``+test=reset_both``                11              0.60
+``+test=clear_sweep``               32              1.84
+``+test=reset_core +seed=2``        24              1.22
+``+test=reset_both +seed=3``        11              0.58
+total                                               14.16
+=================================== =============== ===============
 
 5 Running
 =========

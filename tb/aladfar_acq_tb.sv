@@ -10,8 +10,8 @@ module aladfar_acq_tb;
   // record layout of tests/cases/*.hex
   // --------------------------------------------------------------------------
   localparam int WORDS         = 16;
-  localparam int MAX_RECORDS   = 512;
-  localparam int MAX_ENTRIES   = 256;
+  localparam int MAX_RECORDS   = 1024;
+  localparam int MAX_ENTRIES   = 768;
 
   localparam int K_DESC        = 1;
   localparam int K_PKT         = 2;
@@ -176,6 +176,7 @@ module aladfar_acq_tb;
 
   entry_t       ents [MAX_ENTRIES];
   int           n_ents;
+  int           settled_below = 0;
   int           burst_queue [8][$];
   bit [31:0]    misc_words [$];
   bit [31:0]    misc_masks [$];
@@ -193,7 +194,8 @@ module aladfar_acq_tb;
   bit           scan_request [8];
   bit           scan_seed_seen [8];
   logic [127:0] scan_seed [8];
-  bit [383:0]   scan_symbols;
+  bit [383:0]   scan_symbols [8];
+  realtime      scan_sob_edge [8];
   bit           stray_rate [8];
   int           driver_busy [8];
   int           seed_events [8];
@@ -293,7 +295,7 @@ module aladfar_acq_tb;
   function automatic int outstanding(input int port);
     int count;
     count = 0;
-    for (int i = 0; i < n_ents; i++)
+    for (int i = settled_below; i < n_ents; i++)
       if (ents[i].port == port && ents[i].sent && !ents[i].reported && !ents[i].removed && !ents[i].lost)
         count++;
     return count;
@@ -302,7 +304,7 @@ module aladfar_acq_tb;
   // --------------------------------------------------------------------------
   // m_axis monitor
   // --------------------------------------------------------------------------
-  bit           tready_hold;
+  int           tready_mode;
   bit           monitors_on = 1'b0;
   int           tready_low_run;
 
@@ -385,10 +387,12 @@ module aladfar_acq_tb;
   endtask
 
   always @(negedge clk_core) begin
-    if (!core_in_reset && !tready_hold)
-      m_axis_tready = (rnd_below(100) >= 30);
-    else
+    if (core_in_reset || tready_mode == 1)
       m_axis_tready = 1'b0;
+    else if (tready_mode == 2)
+      m_axis_tready = 1'b1;
+    else
+      m_axis_tready = (rnd_below(100) >= 30);
     #0.001;
     if (monitors_on && !core_in_reset && m_axis_tvalid === 1'b1 && m_axis_tready) begin
       reports_seen++;
@@ -582,7 +586,8 @@ module aladfar_acq_tb;
           scan_request[p] = 0;
           driver_busy[p] = 1;
           step_clock(1'b0);
-          drive_burst(-1, 1'b0, int'(rnd_below(24)), A_BURST, 0, scan_symbols);
+          scan_sob_edge[p] = $realtime + 5.0;
+          drive_burst(-1, 1'b0, int'(rnd_below(24)), A_BURST, 0, scan_symbols[p]);
           driver_busy[p] = 0;
         end
         if (burst_queue[p].size() == 0)
@@ -607,9 +612,22 @@ module aladfar_acq_tb;
     // seeds at the pins
     always @(posedge seed_valid) begin
       if (test_mode === 1'b1) begin
+        realtime rise;
+        realtime width;
+        int latency;
+        rise = $realtime;
         #0.001;
+        if (scan_seed_seen[p])
+          fail($sformatf("test mode: port %0d gave a second seed", p));
         scan_seed[p] = seed;
         scan_seed_seen[p] = 1;
+        latency = int'((rise - scan_sob_edge[p]) / 10.0) + 1;
+        if (latency > SEED_LIMIT)
+          fail($sformatf("test mode: port %0d seed latency %0d scan_clk cycles", p, latency));
+        @(negedge seed_valid);
+        width = $realtime - rise;
+        if (width < 6.0 || width > 14.0)
+          fail($sformatf("test mode: port %0d seed_valid pulse of %0.3f ns", p, width));
       end else if (monitors_on) begin
         realtime rise;
         realtime width;
@@ -795,7 +813,7 @@ module aladfar_acq_tb;
   endfunction
 
   task automatic check_seed_deadlines();
-    for (int i = 0; i < n_ents; i++)
+    for (int i = settled_below; i < n_ents; i++)
       if (seed_required(i) && ents[i].burst_started && !ents[i].seed_seen
           && $realtime > ents[i].sob_edge + (SEED_LIMIT + 2) * ents[i].burst_period) begin
         fail($sformatf("desc %0d port %0d onu %0d: no seed within %0d port cycles of the marker, expected %032x", i,
@@ -811,8 +829,10 @@ module aladfar_acq_tb;
     forever begin
       @(negedge clk_core);
       check_seed_deadlines();
+      while (settled_below < n_ents && ents[settled_below].sent && entry_settled(settled_below))
+        settled_below++;
       quiet = 1;
-      for (int i = 0; i < n_ents && quiet; i++)
+      for (int i = settled_below; i < n_ents && quiet; i++)
         if (!entry_settled(i))
           quiet = 0;
       for (int p = 0; p < 8; p++)
@@ -1027,24 +1047,32 @@ module aladfar_acq_tb;
 
   // Every reset is asserted, test_mode rises and clk_core stops, while the
   // port clocks keep running, because the rate multiplexer still switches
-  // on them. The burst then has to pass the top and the port on scan_clk.
-  task automatic run_scan(input int record);
-    logic [63:0] beat;
-    bit [31:0] expected_report;
-    bit [127:0] expected_seed;
-    int port;
-    int ready_cycle;
-    int cycle;
-    int start;
-    bit reported;
-    beat = word_of(record, 1);
-    port = int'(beat[59:57]);
-    start = int'(beat[23:0]);
-    expected_report = word_of(record, 4)[63:32];
-    expected_seed = {word_of(record, 5), word_of(record, 6)};
-    for (int pair = 0; pair < 8; pair++) begin
-      scan_symbols[384 - 48 * pair - 24 +: 24] = word_of(record, 7 + pair)[55:32];
-      scan_symbols[384 - 48 * pair - 48 +: 24] = word_of(record, 7 + pair)[23:0];
+  // on them. Each burst then has to pass the top and its port on scan_clk.
+  task automatic run_scan(input int first, input int count);
+    logic [63:0] beat [8];
+    bit [31:0]   expected_report [8];
+    bit [127:0]  expected_seed [8];
+    int          port [8];
+    int          marker_cycle [8];
+    bit          requested [8];
+    bit          reported [8];
+    int          ready_cycle;
+    int          cycle;
+    int          last_marker;
+    int          done;
+    int          seen_port;
+
+    for (int k = 0; k < count; k++) begin
+      beat[k] = word_of(first + k, 1);
+      port[k] = int'(beat[k][59:57]);
+      expected_report[k] = word_of(first + k, 4)[63:32];
+      expected_seed[k] = {word_of(first + k, 5), word_of(first + k, 6)};
+      for (int pair = 0; pair < 8; pair++) begin
+        scan_symbols[port[k]][384 - 48 * pair - 24 +: 24] = word_of(first + k, 7 + pair)[55:32];
+        scan_symbols[port[k]][384 - 48 * pair - 48 +: 24] = word_of(first + k, 7 + pair)[23:0];
+      end
+      requested[k] = 0;
+      reported[k] = 0;
     end
 
     // resets, then test mode
@@ -1076,44 +1104,78 @@ module aladfar_acq_tb;
       end
     end
     ready_cycle = cycle;
-    s_axis_tdata = beat;
-    s_axis_tlast = 1'b1;
-    s_axis_tvalid = 1'b1;
-    scan_cycles(1);
-    cycle++;
-    s_axis_tvalid = 1'b0;
-    s_axis_tlast = 1'b0;
 
-    // marker at the grant start, counted in scan_clk cycles
-    while (cycle < ready_cycle - 4 + 16 * start - 1) begin
+    // descriptors, one a cycle
+    for (int k = 0; k < count; k++) begin
+      while (s_axis_tready !== 1'b1) begin
+        scan_cycles(1);
+        cycle++;
+        if (cycle - ready_cycle > 200) begin
+          fail("test mode: s_axis_tready low for 200 scan_clk cycles");
+          return;
+        end
+      end
+      s_axis_tdata = beat[k];
+      s_axis_tlast = 1'b1;
+      s_axis_tvalid = 1'b1;
       scan_cycles(1);
       cycle++;
+      s_axis_tvalid = 1'b0;
+      s_axis_tlast = 1'b0;
     end
-    scan_seed_seen[port] = 0;
-    scan_request[port] = 1;
 
-    // seed and DONE
-    reported = 0;
+    // markers at the grant starts, then seeds and DONEs, counted in scan_clk cycles
+    last_marker = 0;
+    for (int k = 0; k < count; k++) begin
+      marker_cycle[k] = ready_cycle - 4 + 16 * int'(beat[k][23:0]) - 1;
+      if (marker_cycle[k] > last_marker)
+        last_marker = marker_cycle[k];
+    end
+    done = 0;
     m_axis_tready = 1'b1;
-    for (int i = 0; i < 1000 && !(reported && scan_seed_seen[port]); i++) begin
+    while (done < 2 * count && cycle < last_marker + 1000) begin
+      for (int k = 0; k < count; k++)
+        if (!requested[k] && cycle >= marker_cycle[k]) begin
+          requested[k] = 1;
+          scan_seed_seen[port[k]] = 0;
+          scan_request[port[k]] = 1;
+        end
       scan_cycles(1);
+      cycle++;
       #0.001;
       if (m_axis_tvalid === 1'b1) begin
-        if (reported || m_axis_tdata !== expected_report)
-          fail($sformatf("test mode: expected report %s, seen %s", report_text(expected_report),
-                         report_text(m_axis_tdata)));
-        reported = 1;
+        seen_port = -1;
+        for (int k = 0; k < count; k++)
+          if (!reported[k] && port[k] == int'(m_axis_tdata[27:25]))
+            seen_port = k;
+        if (seen_port < 0) begin
+          fail($sformatf("test mode: unexpected report %s", report_text(m_axis_tdata)));
+        end else begin
+          if (m_axis_tdata !== expected_report[seen_port])
+            fail($sformatf("test mode: expected report %s, seen %s", report_text(expected_report[seen_port]),
+                           report_text(m_axis_tdata)));
+          if (!scan_seed_seen[port[seen_port]])
+            fail($sformatf("test mode: port %0d reported before its seed", port[seen_port]));
+          reported[seen_port] = 1;
+        end
       end
+      done = 0;
+      for (int k = 0; k < count; k++)
+        done += int'(reported[k]) + int'(requested[k] && scan_seed_seen[port[k]]);
     end
-    if (!scan_seed_seen[port])
-      fail($sformatf("test mode: no seed on port %0d within 1000 scan_clk cycles", port));
-    else if (scan_seed[port] !== expected_seed)
-      fail($sformatf("test mode: port %0d expected seed %032x, seen %032x", port, expected_seed, scan_seed[port]));
-    else
-      seeds_matched++;
-    if (!reported)
-      fail($sformatf("test mode: no report, expected %s", report_text(expected_report)));
-    $display("%0.3f ns: test mode burst done", $realtime);
+
+    for (int k = 0; k < count; k++) begin
+      if (!scan_seed_seen[port[k]])
+        fail($sformatf("test mode: no seed on port %0d within 1000 scan_clk cycles", port[k]));
+      else if (scan_seed[port[k]] !== expected_seed[k])
+        fail($sformatf("test mode: port %0d expected seed %032x, seen %032x", port[k], expected_seed[k],
+                       scan_seed[port[k]]));
+      else
+        seeds_matched++;
+      if (!reported[k])
+        fail($sformatf("test mode: no report, expected %s", report_text(expected_report[k])));
+    end
+    $display("%0.3f ns: test mode bursts done on %0d ports", $realtime, count);
   endtask
 
   task automatic finish_run();
@@ -1167,7 +1229,7 @@ module aladfar_acq_tb;
     errors = 0;
     max_latency = 0;
     monitors_on = 0;
-    tready_hold = 0;
+    tready_mode = 0;
     core_in_reset = 1;
     base_pending = 0;
     base_cycle = 0;
@@ -1231,13 +1293,17 @@ module aladfar_acq_tb;
         K_WAIT:        wait_cycles(int'(word_of(record, 3)[31:0]));
         K_RST_ASSERT:  run_reset_assert(record);
         K_RST_RELEASE: run_reset_release(record);
-        K_TREADY:      tready_hold = word_of(record, 1)[0];
+        K_TREADY:      tready_mode = int'(word_of(record, 1)[1:0]);
         K_MISC: begin
           misc_words.push_back(word_of(record, 4)[63:32]);
           misc_masks.push_back(word_of(record, 4)[31:0]);
         end
         K_SCAN: begin
-          run_scan(record);
+          int count;
+          count = 1;
+          while (count < 8 && int'(prog[WORDS * (record + count)][63:56]) == K_SCAN)
+            count++;
+          run_scan(record, count);
           finish_run();
         end
         K_END: begin

@@ -60,6 +60,7 @@ P_IN_REPORT = 3
 P_IN_FILTER = 4
 
 RANDOM_LANE = 0xFF
+TREADY_HIGH = 2
 NOISE = 0.8
 MAX_OFFSET = 1.0 / (128 * 64 * 2)
 WORDS = 16
@@ -134,8 +135,10 @@ class Plan:
     def wait(self, cycles):
         self.record(K_WAIT, words={3: cycles}, note='wait %d' % cycles)
 
-    def tready(self, hold):
-        self.record(K_TREADY, words={1: int(hold)}, note='m_axis_tready held low' if hold else 'm_axis_tready free')
+    def tready(self, mode):
+        """m_axis_tready: False random, True held low, TREADY_HIGH held high."""
+        notes = {0: 'm_axis_tready free', 1: 'm_axis_tready held low', TREADY_HIGH: 'm_axis_tready held high'}
+        self.record(K_TREADY, words={1: int(mode)}, note=notes[int(mode)])
 
     def reset_assert(self, core=False, ports=(), point=P_RANDOM, window=200, port_of_point=0, stagger=0):
         mask = sum(1 << p for p in ports)
@@ -158,16 +161,18 @@ class Plan:
     def end(self):
         self.record(K_END, note='end')
 
-    def scan_burst(self, port, onu, start):
-        """Every reset, then one burst in test mode on scan_clk alone; ends the run."""
+    def scan_bursts(self, bursts):
+        """Every reset, then one burst a port in test mode on scan_clk alone; ends the run."""
         self.model.reset_core()
-        symbols = self.symbols(port, onu, False)
-        result = self.model.descriptor(port, onu, False, start, top.BURST, symbols)
-        words = {1: top.descriptor_beat(port, onu, False, start), 4: result['report'] << 32,
-                 5: result['seed'] >> 64, 6: result['seed'] & ((1 << 64) - 1)}
-        for pair in range(8):
-            words[7 + pair] = (symbols[2 * pair] << 32) | symbols[2 * pair + 1]
-        self.record(K_SCAN, words=words, note='test mode: port %d onu %d start 0x%06x on scan_clk' % (port, onu, start))
+        for port, onu, start in bursts:
+            symbols = self.symbols(port, onu, False)
+            result = self.model.descriptor(port, onu, False, start, top.BURST, symbols)
+            words = {1: top.descriptor_beat(port, onu, False, start), 4: result['report'] << 32,
+                     5: result['seed'] >> 64, 6: result['seed'] & ((1 << 64) - 1)}
+            for pair in range(8):
+                words[7 + pair] = (symbols[2 * pair] << 32) | symbols[2 * pair + 1]
+            self.record(K_SCAN, words=words,
+                        note='test mode: port %d onu %d start 0x%06x on scan_clk' % (port, onu, start))
 
     # ------------------------------------------------------------------
     # descriptors
@@ -444,7 +449,7 @@ def overflow(plan):
     plan.desc(5, 81, False, start=start, lead=256, note='after a lost DONE')
     plan.desc(3, 82, True, start=start + 1, lead=256, note='after a lost DONE')
     plan.sync(query=True)
-    plan.scan_burst(3, 84, SCAN_START)
+    plan.scan_bursts([(port, 84, SCAN_START + 2 * port) for port in range(8)])
 
 
 def lanes(plan):
@@ -542,6 +547,7 @@ def reset_port(plan):
                 plan.desc(port, 110 + port, port % 2 == 0, rel=125 + 2 * port, note='other port across the reset')
         plan.sync(query=True)
     reset_ends(plan)
+    reset_all_ports(plan, 0x158000, ALL_RESET_EVENTS)
     plan.end()
 
 
@@ -566,6 +572,39 @@ def reset_ends(plan):
             if port != victim:
                 plan.desc(port, 110 + port, port % 2 == 0, rel=125 + 2 * port, note='other port across the reset')
         plan.sync(query=True)
+
+
+ALL_RESET_EVENTS = 12
+DISPATCH_WAIT = 600
+
+
+def reset_all_ports(plan, time0, events):
+    """Every port reset at once, each with two INITs in flight and four descriptors queued."""
+    # The 48 drops outlast a reset of the minimum length, so some ports still
+    # hold their records when their reset ends. tready stays high, so that
+    # none of the 48 reports is lost.
+    plan.tready(TREADY_HIGH)
+    for event in range(events):
+        plan.set_time(time0)
+        plan.sync()
+        for index in range(6):
+            # both INITs of every port leave before the queues fill, or the fifth is DROP_FULL
+            if index == 2:
+                plan.wait(DISPATCH_WAIT)
+            for port in range(8):
+                plan.desc(port, 6 * port + index, (port + index + event) % 2 == 1, rel=200 + 60 * index + 2 * port,
+                          action=A_NONE, model=False, note='dropped at the reset of every port')
+        plan.reset_assert(ports=range(8), point=P_AFTER_DESC)
+        plan.reset_release(ports=range(8))
+        plan.sync()
+    plan.tready(False)
+
+    # every port dispatches and retires again, from a word written before the resets
+    plan.set_time(time0 + 0x400)
+    plan.sync()
+    for port in range(8):
+        plan.desc(port, 110 + port, port % 2 == 1, rel=20 + 2 * port, note='after the resets of every port')
+    plan.sync(query=True)
 
 
 def reset_both(plan):
