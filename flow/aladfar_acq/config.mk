@@ -215,6 +215,7 @@ export SRAM_CLOCK_PIN     = clk
 # each SRAM hangs one level above a leaf of its own port's registers
 export SRAM_CLOCK_SOURCE  = ^g_ram_port\W+%d\W+u_ram_port\W
 export SRAM_CLOCK_BUFFER  = BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_LEVELS  = 2
 export HOLD_MARGIN        = 5
 
 # ----------------------------------------------------------------------------

@@ -39,10 +39,11 @@ keep_north_nets
 estimate_parasitics -placement
 eval [setting TOP_CTS_CMD]
 
-# Each SRAM joins the net one level above the leaf nearest its clock pin
-# among its own port's registers. Its pin lies 84 um up the channel, so the
-# leaf level itself would clock it after its port registers and cost hold
-# buffers on every input.
+# Each SRAM joins the net SRAM_CLOCK_LEVELS above the leaf nearest its clock
+# pin among its own port's registers. Its pin lies 84 um up the channel
+# behind a buffer of its own, so a lower branch would clock it after its
+# port registers and cost hold buffers on every input, since the macro asks
+# 50 ps of hold.
 dict for {index iterm} $sram_pins {
   set pattern [format [setting SRAM_CLOCK_SOURCE] $index]
   set box [$iterm getBBox]
@@ -79,14 +80,17 @@ dict for {index iterm} $sram_pins {
   }
   set leaf [lindex $best 1]
   set branch $leaf
-  foreach driver [$leaf getITerms] {
-    if {[$driver isOutputSignal]} {
-      foreach input [[$driver getInst] getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          set branch [$input getNet]
+  for {set level 0} {$level < [setting SRAM_CLOCK_LEVELS]} {incr level} {
+    foreach driver [$branch getITerms] {
+      if {[$driver isOutputSignal]} {
+        foreach input [[$driver getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            set next [$input getNet]
+          }
         }
       }
     }
+    set branch $next
   }
 
   # A buffer beside the clock pin keeps the SRAM's edge sharp at the end of
