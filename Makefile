@@ -168,6 +168,7 @@ scan-sim:
 	$(OWN) scan_sim_port $(SCAN_SHIFT) $(SCAN_PORT_ARGS) --work $(SCAN_WORK)/acq_port
 	$(OWN) scan_sim_refuses_cut bash -c '! $(SCAN_SHIFT) $(SCAN_PORT_ARGS) --work $(SCAN_WORK)/acq_port_cut --break cut'
 	$(OWN) scan_sim_refuses_move bash -c '! $(SCAN_SHIFT) $(SCAN_PORT_ARGS) --work $(SCAN_WORK)/acq_port_move --break move'
+	$(OWN) scan_sim_refuses_capture bash -c '! $(SCAN_SHIFT) $(SCAN_PORT_ARGS) --work $(SCAN_WORK)/acq_port_capture --break capture'
 	@mkdir -p $(dir $(SCAN_TOP_NETLIST))
 	SCAN_DB=$(SCAN_TOP_DB) SCAN_NETLIST=$(SCAN_TOP_NETLIST) $(PNR) tests/scan/write_netlist.tcl \
 	  > $(SCAN_WORK)/aladfar_acq/netlist.log 2>&1 || { tail -20 $(SCAN_WORK)/aladfar_acq/netlist.log; exit 1; }

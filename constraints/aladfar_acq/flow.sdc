@@ -35,14 +35,6 @@ set_input_delay  {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -add_delay -max [expr {0.40 * $scan_period}] $scan_outputs
 set_output_delay {*}$outside -add_delay -min 0.0 $scan_outputs
 
-# In shift the functional inputs are timed on scan_clk as well, as in the
-# scan_shift mode, so that hold repair sees them against the scan clock's
-# later arrival.
-set shift_inputs [get_ports {p*_rx_sym[*] p*_rx_valid p*_rx_sob p*_rx_sob_lane[*]
-  s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]
-set_input_delay  {*}$outside -add_delay -max [expr {0.40 * $scan_period}] $shift_inputs
-set_input_delay  {*}$outside -add_delay -min 0.0 $shift_inputs
-
 # scan_en changes between shift and capture on the scan clock, so it is
 # timed against scan_clk like the chain inputs. That gives its buffer tree
 # a bound of one shift cycle and leaves no enable pin unconstrained.

@@ -15,6 +15,7 @@ module scan_shift_tb;
   logic                scan_en = 1'b1;
   logic                test_mode = 1'b1;
   logic [CHAINS - 1:0] chain_in = '0;
+  logic [63:0]         noise = '0;
   wire  [CHAINS - 1:0] chain_out;
 
   logic                stream [CHAINS][CYCLES];
@@ -24,11 +25,15 @@ module scan_shift_tb;
     .scan_clk  (scan_clk),
     .scan_en   (scan_en),
     .test_mode (test_mode),
+    .noise     (noise),
     .chain_in  (chain_in),
     .chain_out (chain_out)
   );
 
   always #5 scan_clk = ~scan_clk;
+
+  // functional inputs change at both edges and twice between them
+  always #2.5 noise <= {$urandom, $urandom};
 
   // patterns: flush, walking one, alternating, pseudo-random
   function automatic logic pattern(int chain, int cycle);
