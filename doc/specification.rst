@@ -530,6 +530,59 @@ The SRAMs are counted at a fixed 3 mW each (12 mW in all), so the top's
 figure is an estimate that rests on that value and not on the macro's
 model.
 
+The top's grid is laid out by region, as given in the following table. M1
+and M2 rails follow the rows everywhere, and M5 straps run where the top has
+cells.
+
+================= ============================================= ==================================
+Region            M6 (horizontal)                               M7 (vertical)
+================= ============================================= ==================================
+over a partition  pairs of 0.544 um, 0.096 um apart, every      five pairs of 0.544 um in each
+                  2.16 um, a via to each partition M5 strap     free width between reserved stripes
+                  at every crossing
+spine, SRAM bands pairs of 0.288 um, 0.096 um apart, every      one pair of 0.544 um, 1.6 um
+and channels      4.32 um                                       apart, in each free width
+whole die         M8 and M9 pairs of 1.6 um, 1.2 um apart, every 5.6 um, fed from the bump array
+================= ============================================= ==================================
+
+The widths follow from the partition's current and the sheet resistances of
+the ASAP7 platform (M5 0.463, M6 0.380, M7 to M9 0.401 ohm a square, V5 11.8,
+V6 and V7 8.2, V8 6.3 ohm a cut). A partition draws 18.04 mW, which is
+25.8 mA on each rail, and the sign-off draws it from the partition's M5
+straps along their middle row. The 2.0% share allows 14.0 mV from the bumps
+to that row. The current reaches an M7 strap along the M6 straps next to
+the middle row, and M6 is where the stock grid spends most of the budget:
+
+    stock:  2 M6 straps a net near the row, 4 M7 pairs over the partition
+            3.2 mA a strap over a mean 5 um at 0.380 / 0.288 = 1.32 ohm/um
+            = about 10 mV on M6 alone
+    region: 4 M6 straps a net in the same band, 20 M7 pairs over the partition
+            0.65 mA a strap over a mean 0.7 um at 0.380 / 0.544 = 0.70 ohm/um
+            = about 0.3 mV on M6
+
+M6 and M7 take their widest legal width (0.544 um), so the rest comes from
+more straps. The top's own routes over a partition are few (about 1,800 um
+of M6 and 600 um of M7 for each in the routed top of run T10), so M6 keeps
+about 0.98 um between pairs and M7 about 3 um in each free width for them.
+Over the spine and the SRAM bands, where the top routes its buses, the grid
+keeps the stock pitch. M8 and M9 carry no signal, and a pitch of 5.6 um
+cuts the drop from the bumps to M7 by about a tenth.
+
+The drop of each step, from the grid stage's DEF with the partitions and
+SRAMs at their budget (``make -f flow/aladfar_acq/top.mk drop-top``, which
+runs the OpenROAD solver with the sheet resistances above), is given in the
+following table together with the sign-off's figure.
+
+==================================================== ============ ============
+Grid                                                 VDD          VSS
+==================================================== ============ ============
+stock (run T10)                                      2.83%        2.90%
+M6 pairs every 2.16 um, four M7 pairs a free width   1.70%        1.59%
+five M7 pairs a free width                           1.58%        1.49%
+five M7 pairs, M8 and M9 every 5.6 um (adopted)      1.45%        1.29%
+sign-off ir on the routed top, adopted grid (T11)    1.42%        1.30%
+==================================================== ============ ============
+
 8.9 Clock budgets
 -----------------
 
