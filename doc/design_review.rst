@@ -17,6 +17,13 @@ were found in the first plan, and cases C1 to C6 in the plan after those
 fixes. Every fix is part of the *Aladfar-ACQ design specification* and the
 *Aladfar-ACQ interface specification*.
 
+Case C7 was found by the filter model's variance sweep after the RTL was
+frozen. Its fix changes the filter arithmetic and the RTL, and it has the
+review that a change of architecture gets: the written case, the
+derivation in the *Aladfar-ACQ port filter* specification (sections 3.2,
+5.4 and 6.1) and the checks that cover it. The schedule did not change
+(slot 46 of 48 cycles at ``N_MUL`` 7).
+
 A serious case gives a wrong seed or saved state in ordinary traffic, or
 misses a limit of the specification. A moderate case does so only under
 particular traffic, or breaks a budget that the floorplan or the schedule
@@ -128,9 +135,10 @@ names, or what is still open.
        rounds it to zero or below, and a linear 10-bit field stores zero.
      - moderate
      - The saved diagonal is 10-bit floating point, and the filter's format
-       is chosen in the model to keep every variance positive.
+       is chosen in the model to keep every variance positive. The scale
+       step and the reciprocal of case C7 complete this.
      - filter model's variance sweep, ``+test=workload``
-     - bench passes; sweep fails on 2 of 1,200 repeat bursts (listed)
+     - passes (see C7)
    * - R9
      - Single-transfer INIT and response buses of four ports and two SRAM
        buses put 1,600 to 1,700 wires across the spine centre, against
@@ -240,3 +248,25 @@ names, or what is still open.
        when the credits return.
      - ``+test=reset_port``, unit benches of the partition and the top
      - passes
+   * - C7
+     - In the variance sweep two repeat bursts of 1,200 took a covariance
+       diagonal to -55,258 and -18 before the floor. In the first the scale
+       step reached 6 because its rule read only the posterior diagonal.
+       There the phase noise ``Qp`` is 65,536 an update, the time-updated
+       phase word reaches 121,263 and the covariance sums that G reads
+       saturate, so G no longer matches the covariance. In the second one
+       update removes all but 47 of a variance of 49,152, and the
+       reciprocal, taken at the middle of each bin, overestimates ``1/c``
+       by up to 0.2 % and removes 0.13 % too much. The same overestimate
+       left the first burst's covariance indefinite from its first update.
+     - serious
+     - A step is taken only while every diagonal word of the time update at
+       the present step, the phase word with its frequency terms, is below
+       2^13. The words after a step are then below 2^15 and the sums below
+       2^16, and every process-noise constant stays below 2^15, which also
+       limits the scale step of a prior load. The reciprocal table is taken
+       at the top of each bin and rounded down, and its shift truncates, so
+       that a scalar step is the exact one for a slightly larger noise.
+     - filter model's variance sweep with its range check, unit benches of
+       the datapath and the core (scale-step limits), ``+test=workload``
+     - passes: 0 of 2,001 bursts below zero or at a range limit

@@ -103,9 +103,33 @@ gain, the state update and the covariance update have no shift that
 depends on h.
 
 At the start of every update but the first, the filter takes one scale step
-(``rho = 1``) when ``h < 7``, every diagonal word is below 2^14 and
-``Rh < 2^15``. All 15 covariance words are then shifted left by 2 in the
-time update and h grows by 1.
+(``rho = 1``) when ``h < 7``, ``Rh < 2^15`` and every diagonal word that the
+time update would give at the present step is below 2^13. These words are
+the exact sums before rounding, with the constants at the present h and the
+t of section 5.2::
+
+    D_ii = Pt_ii + Qa                          angles, i = 0 to 2
+    D_33 = Pt_33 + 2t Pt_34 + t^2 Pt_44 + Qp   phase
+    D_44 = Pt_44 + Qw                          frequency
+
+All 15 covariance words are then shifted left by 2 in the time update and h
+grows by 1.
+
+The limit follows from the range of the time-updated words ``T`` and of
+the covariance sums ``T_j1 +- T_j3`` that G reads (section 5.2). After a
+step every time-updated diagonal word is ``4 D_ii < 2^15``. For a positive
+semidefinite covariance ``|T_ij| <= sqrt(T_ii T_jj)``, so every
+time-updated word is then below 2^15 and every sum below 2^16, a quarter
+and a half of the word range. This margin is kept for the updates without a
+step that follow, in which the phase variance grows by
+``2t Pt_34 + t^2 Pt_44 + Qp`` an update while the frequency is poorly
+known. A limit of 2^14 would let a single step take the sums to the end of
+their range. Because ``Qx <= D_ii``, a step also needs ``Qx < 2^13``, so
+every process-noise constant stays below 2^15 at a scale step reached by
+steps, and the prior load (section 6.1) limits h in the same way. With the
+reset constants no step beyond 5 is taken, where ``Qp`` is 16384 (at
+``h = 7`` it would be 2^18). ``Rh < 2^15`` keeps ``Rh`` in range after the
+step.
 
 3.3 Floors
 ----------
@@ -147,7 +171,7 @@ Operation  Result                                                    Latency
 mul        ``sat(round(a * b / 2^S))``, S fixed per operation        2
 add        ``round(sum of +-v_i * 2^s_i)``, up to 4 operands,        1
            saturating or modulo 2^18, optional floor
-recip      ``T[i] >> (b - 8)`` rounded, section 5.4                  2
+recip      ``T[i] >> (b - 8)`` truncated, section 5.4                2
 sincos     cos and sin from a quarter-wave table, section 5.5        2
 ========== ========================================================= =========
 
@@ -200,8 +224,22 @@ DONE is ``qacc`` after update 15, and the 4-bit quality code of the seed is
 
 The pivot ``c = max(C^kk, 256)`` has its leading one at b (8 to 16). The
 table index is ``i = (c >> (b - 8)) & 255``, the table entry
-``T[i] = round(2^26 / (513 + 2i))``, and the result
-``round(T[i] / 2^(b-8))`` at E = -38, which is ``2^25 / c`` within 0.2 %.
+``T[i] = floor(2^26 / (514 + 2i))``, and the result
+``inv = floor(T[i] / 2^(b-8))`` at E = -38.
+
+The pivot lies in the bin ``[(256 + i) 2^(b-8), (257 + i) 2^(b-8))``, and
+the entry is 2^25 over the top of that bin, rounded down, so ``inv`` never
+exceeds ``2^25 / c``. It is at most 0.56 % below it, and 0.23 % on average
+over the pivots 256 to 131071. A scalar step uses the same ``inv_k`` for
+``f_km`` and ``K_k``, and through them for every change of C^, G, nh and
+Pt. Apart from the rounding of its products it is therefore the exact step
+for the pivot ``2^25 / inv_k >= c``, which is the decorrelated measurement k
+with its noise raised by ``2^25 / inv_k - c``. The subtracted term
+``K_k G_k'`` never exceeds the exact one, and the covariance stays positive
+semidefinite. The pivot floor acts in the same way. A table taken at the
+middle of each bin and rounded to nearest overestimates ``1/c`` by up to
+0.2 %, which is enough to take a variance below zero when one update
+removes nearly all of it (section 9).
 
 5.5 Sine and cosine
 -------------------
@@ -224,15 +262,21 @@ section 3.2, off-diagonal words zero, h = 0. The increments are ignored.
 
 Otherwise the angles are the saved 12-bit fields shifted left by 6, omega
 is the saved 16-bit field shifted left by 2, and the scale step is
-``h = min(7, (29 - E) / 2)`` (rounded down, 0 when E > 29) with E the
+``h = min((29 - E) / 2, h_Q)`` (rounded down, 0 when E > 29) with E the
 largest exponent among the five saved variances and the five increments.
+``h_Q`` is the largest step from 0 to 7 at which ``Qa``, ``Qp`` and ``Qw``
+are all below 2^15 (section 3.2). From step 4 on a constant is
+``cfg_q * 2^(2h - 8)``, so ``h_Q`` is the largest h with every ``cfg_q_x``
+below ``2^(23 - 2h)``, and the steps up to 3 always qualify. With the reset
+constants ``h_Q`` is 5.
 Each diagonal word is ``max(64, min(D, sat(F(v) + F(d))))`` with ``F`` the
 exact value ``(32 + m) 2^(e - 6)`` converted to ``Pt`` as
 ``round((32 + m) * 2^(e - 20 + 2h))`` (zero for e = 0) and ``D`` the default
 prior of the state at h, ``sat(Pt_default * 4^h)``. The off-diagonal words
 are zero and ``qacc`` starts at zero.
 
-The core computes h in the start cycle. It then loads the diagonal words
+The core computes h in the start cycle from the prior word, the increments
+and the configuration inputs. It then loads the diagonal words
 one a cycle in two steps, the conversions ``F`` and then the saturated sum
 with the limits ``D`` and 64, in the six cycles after start.
 
@@ -370,26 +414,33 @@ start. The figure is measured by the core testbench.
 
 ``model/sweep.py`` runs random channels (theta, psi, chi, phi uniform,
 frequency within +-2^-13 turn per symbol, noise standard deviation from 0.3
-to 3 LSB with ``cfg_r`` matched to it) at both rates. Each case is a first
-contact followed by two repeat bursts whose prior is the previous
-posterior with random increments of section 6.1. The sweep also checks
-that the schedule, executed cycle by cycle on the allocated registers,
-gives the same seed, posterior word and quality as the graph. The result
-for 400 cases (1,200 bursts) is given in the following table.
+to 3 LSB with ``cfg_r`` matched to it) at both rates and with the reset
+process noise. Each case is a first contact followed by two
+repeat bursts whose prior is the previous posterior with random increments
+of section 6.1. The check fails when a diagonal word is at or below zero
+before the floor, when a time-updated word or a covariance sum reaches a
+limit of the word range, or when the schedule, executed cycle by cycle on
+the allocated registers, gives another seed, posterior word or quality than
+the graph. The results of ``python3 -m model.sweep 400`` (1,200 bursts) and
+``python3 -m model.sweep 667`` (2,001 bursts, the first 1,200 the same) are
+given in the following table.
 
-================================================== =================
-Figure                                             Result
-================================================== =================
-graph and schedule mismatches                      0
-smallest diagonal word before the floor            -55258
-smallest pivot before the floor                    3
-================================================== =================
+================================================== ========== ==========
+Figure                                             1,200      2,001
+================================================== ========== ==========
+graph and schedule mismatches                      0          0
+smallest diagonal word before the floor            43         43
+smallest pivot before the floor                    3          3
+largest time-updated diagonal word                 49152      49152
+largest covariance sum                             57541      57541
+bursts with a diagonal at or below zero            0          0
+bursts with a word or sum at a limit               0          0
+================================================== ========== ==========
 
-The diagonal stays positive before the floor in every first contact. Two
-repeat bursts (cases 45 and 341, each the first repeat) went to -55258 and
--18 before the floor, so the check fails and the floor held the diagonal.
-The pivot floor, not the measurement noise, sets the smallest pivot in
-those bursts.
+The pivot floor, not the measurement noise, sets the smallest pivot. The
+sweep's ``cfg_r`` runs from 737 to 73728. Positivity is not claimed for a
+``cfg_r`` far below the quantization noise of the symbols (683 in the units
+of ``cfg_r``), where the measurement model no longer holds.
 
 10 Implementation
 =================
@@ -403,20 +454,23 @@ within one LSB of the edge of the saturation range for every unit and
 shift, the reciprocal on every pivot from -2 to 131071, the sine and
 cosine unit, and every add of the graph on every adder with operands of
 every magnitude against ``model/arith.py``. The core testbench
-(``tests/unit/ekf/run_core.sh``) runs ``ekf_core`` and ``seed_out`` on 53
+(``tests/unit/ekf/run_core.sh``) runs ``ekf_core`` and ``seed_out`` on 63
 bursts made by ``model/channel.py`` and compares seed, posterior word and
 quality with ``model/filter.py`` bit for bit. The bursts are first
 contacts, repeats from a saved word with increments, chained bursts whose
-prior is the core's own posterior, saved words with extreme variances and
+prior is the core's own posterior, saved words with extreme variances,
 bursts aborted from the first cycle after start to the cycle before
-post_done, at both rates. ``sym_count`` rises at the capture rate, slowly,
-or is full at start. The results are given in the following table.
+post_done, and bursts at the limits of the scale step (a prior load limited
+by the process noise, steps refused at step 7 and for the frequency word
+alone, a step with a negative ``Pt_34``), at both rates. ``sym_count`` rises
+at the capture rate, slowly, or is full at start. The results of
+``make unit-ekf`` are given in the following table.
 
 =============================================== ==========================
 Check                                           Result
 =============================================== ==========================
 unit results, mismatches                        144,108, 0
-bursts, mismatches of seed, posterior, quality  53, 0
+bursts, mismatches of seed, posterior, quality  63, 0
 start to post_done, all symbols at start        750 cycles
 start to post_done, capture rate                750 cycles
 aborted bursts with post_done or seed_valid     0 of 7
@@ -447,12 +501,23 @@ two bits lower instead of being shifted up. The range and floor decisions
 are taken from the two rows in the same way as in the multiplier.
 
 The reciprocal shifts the table entry down by the leading one of the pivot
-and adds the bit below the cut, which is the same rounding as adding the
-half before the shift. The leading one is registered as one line a
-position.
+and drops the bits below the cut. The leading one is registered as one line
+a position.
+
+The scale step is decided in cycle 0 from the state registers. The five
+words ``4 D_ii`` of section 3.2 are formed as 23-bit sums of the diagonal
+word and the process noise of the present step, the phase word with
+``Pt_34`` and ``Pt_44`` shifted by the rate, and each is compared with
+2^15. The process noise of the present step has registers of its own,
+loaded one cycle after every change of h, because the constants that the
+time update reads keep the step before.
 
 10.3 Timing
 -----------
+
+The figures below were taken before the scale-step decision and the
+reciprocal of section 3.2 and 5.4 took their present form, and the
+partition has not been placed again since.
 
 The port partition ``acq_port`` was synthesized with RVT, LVT and SLVT
 cells and placed at the slow corner (derates 0.95 and 1.05, 28.24 ps of

@@ -30,7 +30,8 @@ def round_shift(value, shift):
 # ----------------------------------------------------------------------------
 
 SINE_TABLE = [min(65535, round(65536 * math.sin(2 * math.pi * (k + 0.5) / 1024))) for k in range(256)]
-RECIP_TABLE = [round(2.0 ** 26 / (513 + 2 * k)) for k in range(256)]
+# entry k is 2^25 over the top of its bin, rounded down, so that no pivot of the bin gets more
+RECIP_TABLE = [(1 << 26) // (514 + 2 * k) for k in range(256)]
 
 
 def sine_of_index(index):
@@ -49,7 +50,7 @@ def recip(value):
     c = max(value, PIVOT_FLOOR)
     b = c.bit_length() - 1
     index = (c >> (b - 8)) & 255
-    return round_shift(RECIP_TABLE[index], b - 8)
+    return RECIP_TABLE[index] >> (b - 8)
 
 
 def mul(a, b, shift):

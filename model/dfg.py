@@ -32,8 +32,9 @@ AMPLITUDE = 12
 P_FLOOR = 64
 PIVOT_FLOOR = 256
 H_MAX = 7
-RENORM_LIMIT = 1 << 14
+STEP_LIMIT = 1 << 13
 RHAT_LIMIT = 1 << 15
+Q_LIMIT = 1 << 15
 
 CONSTANTS = {"k_inv2pi": round(2.0 ** 18 / (2 * math.pi))}
 

@@ -48,7 +48,15 @@ def prior_scale(codes):
     return min(dfg.H_MAX, (29 - top) // 2)
 
 
-def load(prior_word, inc):
+def noise_scale(cfg):
+    """Largest scale step at which every process-noise constant stays below Q_LIMIT."""
+    h = dfg.H_MAX
+    while h > 0 and any(value >= dfg.Q_LIMIT for key, value in scaled_constants(cfg, h).items() if key != "Rh"):
+        h -= 1
+    return h
+
+
+def load(prior_word, inc, cfg=DEFAULT_CFG):
     regs = {}
     saved = formats.unpack_saved(prior_word)
     if not saved["valid"]:
@@ -58,7 +66,7 @@ def load(prior_word, inc):
     else:
         state = [saved["theta"] << 6, saved["psi"] << 6, saved["chi"] << 6, saved["phase"] << 6, saved["freq"] << 2]
         incs = formats.unpack_increments(inc)
-        h = prior_scale(saved["variances"] + incs)
+        h = min(prior_scale(saved["variances"] + incs), noise_scale(cfg))
         variances = []
         for code, code_inc in zip(saved["variances"], incs):
             value = arith.sat(float_to_filter(code, h) + float_to_filter(code_inc, h))
@@ -76,10 +84,19 @@ def load(prior_word, inc):
 # one update
 # ----------------------------------------------------------------------------
 
-def renorm_step(regs, h, cfg):
+def predicted_diagonal(regs, h, cfg, rate_low):
+    """Four times the diagonal of the time update at scale step h, exactly."""
+    q = scaled_constants(cfg, h)
+    p34 = regs["P34"] << (3 if rate_low else 2)
+    p44 = regs["P44"] << (2 if rate_low else 0)
+    return [4 * (regs["P00"] + q["Qa"]), 4 * (regs["P11"] + q["Qa"]), 4 * (regs["P22"] + q["Qa"]),
+            4 * (regs["P33"] + q["Qp"]) + p34 + p44, 4 * (regs["P44"] + q["Qw"])]
+
+
+def renorm_step(regs, h, cfg, rate_low):
     if h >= dfg.H_MAX:
         return 0
-    if any(regs["P%d%d" % (i, i)] >= dfg.RENORM_LIMIT for i in range(5)):
+    if any(value >= 4 * dfg.STEP_LIMIT for value in predicted_diagonal(regs, h, cfg, rate_low)):
         return 0
     if scaled_constants(cfg, h)["Rh"] >= dfg.RHAT_LIMIT:
         return 0
@@ -89,7 +106,7 @@ def renorm_step(regs, h, cfg):
 def update_context(regs, h, cfg, rate_low, index, symbol):
     """Operand values that are not results of the graph, and the scale step."""
     first = index == 0
-    rho = 0 if first else renorm_step(regs, h, cfg)
+    rho = 0 if first else renorm_step(regs, h, cfg, rate_low)
     env = dict(regs)
     env.update(dfg.CONSTANTS)
     old = scaled_constants(cfg, h)
@@ -161,7 +178,7 @@ def seed_word(regs, rate_low, quality):
 # ----------------------------------------------------------------------------
 
 def run_burst(prior_word, inc, rate_low, cfg, symbols, trace=None):
-    regs, h = load(prior_word, inc)
+    regs, h = load(prior_word, inc, cfg)
     for index in range(16):
         regs, h = run_update(regs, h, cfg, rate_low, index, symbols[index], trace)
     quality = quality_of(regs)
@@ -173,7 +190,7 @@ def run_burst(prior_word, inc, rate_low, cfg, symbols, trace=None):
 # ----------------------------------------------------------------------------
 
 def run_burst_scheduled(prior_word, inc, rate_low, cfg, symbols, sched):
-    regs, h = load(prior_word, inc)
+    regs, h = load(prior_word, inc, cfg)
     regfile = {("persistent", i): regs[name] for i, name in enumerate(dfg.PERSISTENT)}
     for index in range(16):
         current = {name: regfile[("persistent", i)] for i, name in enumerate(dfg.PERSISTENT)}

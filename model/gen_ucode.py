@@ -178,6 +178,7 @@ def generate(out):
 
     emit("  localparam int STATE_X    [5] = '{%s};" % ", ".join(str(state("x%d" % i)) for i in range(5)))
     emit("  localparam int STATE_DIAG [5] = '{%s};" % ", ".join(str(state("P%d%d" % (i, i))) for i in range(5)))
+    emit("  localparam int STATE_P34      = %d;" % state("P34"))
     emit("  localparam int STATE_QACC     = %d;" % state("qacc"))
     emit("  localparam int REG_K_INV2PI   = %d;" % special("k_inv2pi"))
     emit("  localparam int REG_Y      [4] = '{%s};" % ", ".join(str(special("y%d" % m)) for m in range(4)))

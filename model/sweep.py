@@ -37,6 +37,26 @@ def extremes(trace):
     return low_var, low_pivot
 
 
+def ranges(trace):
+    """Largest time-updated diagonal word, largest covariance sum and the count of either at a limit."""
+    top_diag = 0
+    top_sum = 0
+    at_limit = 0
+    for step in trace:
+        env = step["env"]
+        for name, value in env.items():
+            if name[0] == "T" and len(name) == 3:
+                if name[1] == name[2]:
+                    top_diag = max(top_diag, value)
+            elif name[0] == "S" and len(name) == 4:
+                top_sum = max(top_sum, abs(value))
+            else:
+                continue
+            if value >= dfg.VMAX or value <= dfg.VMIN:
+                at_limit += 1
+    return top_diag, top_sum, at_limit
+
+
 def main(cases=200, seed=1):
     rng = random.Random(seed)
     sched = schedule.build(7)
@@ -44,6 +64,8 @@ def main(cases=200, seed=1):
     mismatches = 0
     runs = 0
     negative = []
+    top_diag = top_sum = 0
+    limited = []
     rates = [random.Random(seed + 1).random() < 0.5 for _ in range(cases)]
     for case in range(cases):
         ch = random_channel(rng)
@@ -63,6 +85,11 @@ def main(cases=200, seed=1):
             v, p = extremes(trace)
             if v <= 0:
                 negative.append((case, repeat, v))
+            diag, total, count = ranges(trace)
+            top_diag = max(top_diag, diag)
+            top_sum = max(top_sum, total)
+            if count:
+                limited.append((case, repeat, count))
             low_var = v if low_var is None else min(low_var, v)
             low_pivot = p if low_pivot is None else min(low_pivot, p)
             prior = (1 << 127) | result["post_word"]
@@ -74,8 +101,10 @@ def main(cases=200, seed=1):
     print("bursts %d, graph/schedule mismatches %d" % (runs, mismatches))
     print("minimum diagonal before floor %d (floor %d)" % (low_var, dfg.P_FLOOR))
     print("minimum pivot %d (floor %d)" % (low_pivot, dfg.PIVOT_FLOOR))
+    print("largest time-updated diagonal word %d, largest covariance sum %d (limit %d)" % (top_diag, top_sum, dfg.VMAX))
     print("bursts with a diagonal word at or below zero before the floor: %s" % (negative or "none"))
-    return mismatches == 0 and low_var > 0
+    print("bursts with a time-updated word or covariance sum at a limit: %s" % (limited or "none"))
+    return mismatches == 0 and low_var > 0 and not limited
 
 
 if __name__ == "__main__":

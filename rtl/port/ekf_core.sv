@@ -30,9 +30,9 @@ module ekf_core
   localparam int N_MUL_PORT = 2 * N_MUL;
   localparam int N_ADD_PORT = 4 * N_ADD;
   localparam int LAST_CYCLE = TABLE_LEN - 1;
-  localparam logic [17:0] RENORM_LIMIT = 18'd16384;
   localparam logic [17:0] RHAT_LIMIT   = 18'd32768;
   localparam logic [17:0] VMAX         = 18'd131071;
+  localparam logic signed [22:0] STEP_LIMIT = 23'sd32768;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -449,6 +449,7 @@ module ekf_core
   logic [9:0]         inc_code   [5];
   logic [2:0]         load_count;
   logic [2:0]         prior_scale;
+  logic [2:0]         noise_scale;
   logic [18:0]        prior_part  [2];
   logic [18:0]        prior_parts [2];
   logic signed [17:0] prior_limited;
@@ -489,6 +490,19 @@ module ekf_core
     end
     if (!prior_word[127]) begin
       prior_scale = 3'd0;
+    end else if (noise_scale < prior_scale) begin
+      prior_scale = noise_scale;
+    end
+  end
+
+  // Largest scale step at which every process-noise constant stays below 2^15. From step 4 on a
+  // constant is cfg 2^(2h - 8), so the limit is a bit position of the configured values.
+  always_comb begin
+    noise_scale = 3'd7;
+    for (int h = 7; h >= 4; h--) begin
+      if (((cfg_q_angle | cfg_q_phase | cfg_q_freq) >> (23 - 2 * h)) != 16'd0) begin
+        noise_scale = 3'(h - 1);
+      end
     end
   end
 
@@ -528,7 +542,9 @@ module ekf_core
   logic [15:0]        cfg_q_q [3];
   logic [5:0]         y_q [4];
   logic signed [17:0] q_const [3];
+  logic signed [17:0] q_now   [3];
   logic signed [17:0] r_const;
+  logic signed [22:0] predicted [5];
   logic               rho_next;
 
   // sat(round(value 4^h / 2^8)), one branch a scale step
@@ -547,11 +563,33 @@ module ekf_core
     return (wide > 32'(VMAX)) ? signed'(VMAX) : signed'(wide[17:0]);
   endfunction
 
+  function automatic logic signed [22:0] widen(input logic signed [17:0] value);
+    return {{5{value[17]}}, value};
+  endfunction
+
+  // process noise at the scale step that stands, for the decision of the next step
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      q_now[i] <= scaled(18'(cfg_q_q[i]), scale);
+    end
+  end
+
+  // four times the diagonal that the time update would give without a step
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      predicted[i] = (widen(regs[STATE_DIAG[i]]) + widen(q_now[0])) <<< 2;
+    end
+    predicted[3] = ((widen(regs[STATE_DIAG[3]]) + widen(q_now[1])) <<< 2)
+                 + (widen(regs[STATE_P34]) <<< (rate_low_q ? 3 : 2))
+                 + (widen(regs[STATE_DIAG[4]]) <<< (rate_low_q ? 2 : 0));
+    predicted[4] = (widen(regs[STATE_DIAG[4]]) + widen(q_now[2])) <<< 2;
+  end
+
   // scale step, decided in cycle 0 of every update but the first
   always_comb begin
     rho_next = !first && scale != 3'd7 && r_const < signed'(RHAT_LIMIT);
     for (int i = 0; i < 5; i++) begin
-      if (regs[STATE_DIAG[i]] >= signed'(RENORM_LIMIT)) begin
+      if (predicted[i] >= STEP_LIMIT) begin
         rho_next = 1'b0;
       end
     end

@@ -24,7 +24,6 @@ module ekf_recip
   logic [8:0]  down_q;
   logic [16:0] entry;
   logic [16:0] shifted;
-  logic        half;
 
   // floor and leading one (bit 8 to 16), ahead of the register
   always_comb begin
@@ -48,20 +47,17 @@ module ekf_recip
     end
   end
 
-  // table entry shifted down by the leading one, then the bit below the cut rounds it up
+  // The table entry is shifted down by the leading one and truncated, so that the result never
+  // exceeds 2^25 / c.
   assign entry = RECIP_TABLE[index_q];
 
   always_comb begin
     shifted = '0;
-    half    = 1'b0;
     for (int k = 0; k < 9; k++) begin
       shifted = shifted | ({17{down_q[k]}} & (entry >> k));
-      if (k > 0) begin
-        half = half | (down_q[k] & entry[k - 1]);
-      end
     end
   end
 
-  assign result = signed'(18'(shifted) + 18'(half));
+  assign result = signed'(18'(shifted));
 
 endmodule

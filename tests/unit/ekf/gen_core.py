@@ -87,6 +87,27 @@ def cases(seed=1, groups=12):
         out.append(make_case(rng, ch, abort % 2, dict(kfilter.DEFAULT_CFG), 0, 0, PRIOR_WORD, PACE_CAPTURE,
                              abort))
         out.append(make_case(rng, ch, abort % 2, dict(kfilter.DEFAULT_CFG), 0, 0, PRIOR_WORD, PACE_CAPTURE))
+
+    # Limits of the scale step, each a burst and a repeat from its posterior. The process noise caps
+    # the step of a small saved word (at 5, and at 3 with the largest phase noise), the step is
+    # refused at step 7 and for the frequency word alone, and a step is taken with a negative
+    # phase and frequency covariance. The seeds were picked to reach these cases.
+    small = formats.pack_saved(1, 0, 100, 2000, 3000, 4000, -1200, [0x0A0] * 5)
+    quiet = dict(r=256, q_angle=0, q_phase=0, q_freq=0)
+    limits = [(1, {}, small, 0, False),
+              (1, dict(q_phase=65535), small, 1, False),
+              (1, quiet, small, 1, False),
+              (1, dict(q_freq=65535), 0, 0, False),
+              (55, dict(r=256, q_phase=0), 0, 1, True)]
+    for seed, changes, prior, rate_low, with_increments in limits:
+        step_rng = random.Random(seed)
+        ch = random_channel(step_rng)
+        cfg = dict(kfilter.DEFAULT_CFG, **changes)
+        first = make_case(step_rng, ch, rate_low, cfg, prior, 0, PRIOR_WORD, PACE_CAPTURE)
+        inc = random_increments(step_rng) if with_increments else 0
+        out.append(first)
+        out.append(make_case(step_rng, ch, rate_low, cfg, (1 << 127) | first["post_word"], inc, PRIOR_WORD,
+                             PACE_CAPTURE))
     return out
 
 
