@@ -825,14 +825,17 @@ def conversion_edges(plan, block):
     plan.sync()
 
     # Increments (e, m) = (1, 15) at prior scale 7 convert to round(47 / 32) = 1.
+    # Three rounds of repeats bring every saved variance low enough for that
+    # scale.
     plan.set_filter(SMALL_CFG)
     plan.set_inflation([EDGE_RATE] * 5)
     plan.sync()
-    for port in range(8):
-        plan.desc(port, 80 + port, port % 2 == 0, start=(block << 11) + 200 + 2 * port, lead=256,
-                  note='small saved variances')
-    plan.sync()
-    block += 1
+    for round_index in range(3):
+        for port in range(8):
+            plan.desc(port, 80 + port, port % 2 == 0, start=(block << 11) + 200 + 1600 * round_index + 2 * port,
+                      lead=256, note='small saved variances')
+        plan.sync()
+    block += 2
     plan.set_time(block << 11)
     plan.sync()
     for port in range(8):
