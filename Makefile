@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/reports.mk
 include scripts/flat.mk
+include scripts/handoff.mk
 
 OWN          := scripts/own_check.sh
 TOP_MAKE     := $(MAKE) --no-print-directory -f flow/aladfar_acq/top.mk
@@ -35,6 +36,9 @@ help:
 	@echo "make signoff-top sign-off of the top's layout (timing, layout checks)"
 	@echo "make early       early sign-off (constraints, taps) of both levels"
 	@echo "make signoff     whole sign-off runs at both levels and the project's own checks"
+	@echo "make handoff     hand-off views of both levels into build/handoff, with a manifest"
+	@echo "make handoff-checks LEF against GDS, Liberty against the layout, SDC read-back, refusals"
+	@echo "make north-pins  committed north pin table against the top's database"
 
 # ----------------------------------------------------------------------------
 # Model
@@ -147,7 +151,7 @@ signoff:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: function model unit bench-4state rate-change xsim flow-port flow-top scan-sim early
+ci: function model unit bench-4state rate-change xsim flow-port flow-top north-pins scan-sim early
 
 # ----------------------------------------------------------------------------
 # Scan shift through the placed netlists

@@ -40,8 +40,13 @@ export LIB_FILES          = $(foreach vt,R L,$(wildcard $(PLATFORM_DIR)/lib/NLDM
                             $(SRAM_LIB) $(PARTITION_LIB)
 # fast corner for the tree and later; the SRAM has its typical view only
 PARTITION_LIB_FAST        = $(or $(firstword $(wildcard $(PARTITION_BUILD)/acq_port_fast.lib)),$(PARTITION_LIB))
-export LIB_FILES_FF       = $(foreach vt,R L,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_FF_nldm_*.lib*)) \
+# The platform has a second fast SIMPLE library (250407); the views and
+# sign-off take the 211120 set at every corner.
+export LIB_FILES_FF       = $(filter-out %_250407.lib.gz,$(foreach vt,R L,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_FF_nldm_*.lib*))) \
                             $(SRAM_LIB) $(PARTITION_LIB_FAST)
+PARTITION_LIB_TYPICAL     = $(or $(firstword $(wildcard $(PARTITION_BUILD)/acq_port_typical.lib)),$(PARTITION_LIB))
+export LIB_FILES_TT       = $(foreach vt,R L,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_TT_nldm_*.lib*)) \
+                            $(SRAM_LIB) $(PARTITION_LIB_TYPICAL)
 export SET_RC_TCL         = $(PLATFORM_DIR)/setRC.tcl
 export MAKE_TRACKS        = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export DONT_USE_CELLS     = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* DHL* DLL*

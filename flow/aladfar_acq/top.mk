@@ -100,6 +100,8 @@ views-top:
 	  $(TOP_PNR) -log $(TOP_BUILD)/logs/views_slow.log $(TOP_SCRIPTS)/views.tcl
 	cd $(CURDIR) && env WRITE_VIEWS=1 VIEW_ROLE=fast VIEW_LIB_FILES="$(LIB_FILES_FF)" LOAD_DB=$(TOP_BUILD)/6_final.odb \
 	  $(TOP_PNR) -log $(TOP_BUILD)/logs/views_fast.log $(TOP_SCRIPTS)/views.tcl
+	cd $(CURDIR) && env WRITE_VIEWS=1 VIEW_ROLE=typical VIEW_LIB_FILES="$(LIB_FILES_TT)" LOAD_DB=$(TOP_BUILD)/6_final.odb \
+	  $(TOP_PNR) -log $(TOP_BUILD)/logs/views_typical.log $(TOP_SCRIPTS)/views.tcl
 	cp constraints/aladfar_acq/*.sdc $(TOP_BUILD)/views/
 	cp $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/views/aladfar_acq.gds
 

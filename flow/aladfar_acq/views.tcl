@@ -37,10 +37,19 @@ set_timing_derate -late  -net_delay  [expr {1.0 + $ocv}]
 set_timing_derate -early -cell_delay [expr {1.0 - $ocv}]
 set_timing_derate -early -net_delay  [expr {1.0 - $ocv}]
 
-# The abstract and the netlist come from the slow session alone.
+# The abstract and the netlist come from the slow session alone. The
+# abstract keeps each shape, so that the reserved M7 stripes stay open for
+# the chip's buses; their blockages leave this session's database first.
+# Fill and taps have no timing view and stay out of the netlist.
 if {$role eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $dir/views/aladfar_acq.lef
-  write_verilog $dir/views/aladfar_acq.v
+  set block [ord::get_db_block]
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  write_abstract_lef $dir/views/aladfar_acq.lef
+  write_verilog -remove_cells {FILLER* TAPCELL*} $dir/views/aladfar_acq.v
 }
 
 eval [setting TOP_EXTRACT_CMD]
