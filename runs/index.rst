@@ -37,7 +37,15 @@ P7    acq_port     e008248   routed       +2.4      0            +10.5   0      
 T8    aladfar_acq  90746f9   routed       +45.1     0            +10.5            0
 T9    aladfar_acq  e118f27   routed       +31.5     0            +8.6             0
 T10   aladfar_acq  535ef63   routed       +12.6     0            +8.4             0
+T11   aladfar_acq  000d7e6*  routed       +28.3     0            +6.9             0
+T12   aladfar_acq  b8c82da*  routed       +31.3     0            +7.2             0
+T13   aladfar_acq  b8c82da   routed       +29.9     0            +2.8             0
 ===== ============ ========= ============ ========= ============ ======= ======== =========== ==========
+
+T11 to T13 are recorded in ``T11_T13_top_grid_and_cells.rst``. The commit
+marked * holds the run's grid and constraints, but T11 ran without the
+repair-scope setting and with the earlier shift constraints, and T12 with
+the SRAM clocks one level above the leaf (``SRAM_CLOCK_LEVELS=1``).
 
 T6 to T10 and P5 to P7 are timed on the routed tree and extracted wires, and
 their hold column is the fast corner (FF). P6 and T7 are the rebuild after
