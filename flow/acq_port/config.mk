@@ -32,6 +32,8 @@ export DONT_USE_CELLS      = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* D
 # ----------------------------------------------------------------------------
 # Utilization counts the netlist with its flops already as scan flops.
 export CORE_UTILIZATION    = 58
+# outline goal of the specification, um2
+export DIE_AREA_GOAL       = 10420
 # Width for a 4:1 top outline: eight partitions of width w and about
 # 145 um of SRAM bands and channels against four times (h + 57 um) of
 # height, with w * h the area at 58% (9,800 um2 at 39,000 cells), give w

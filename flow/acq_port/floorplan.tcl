@@ -72,6 +72,19 @@ set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
 if {$rows % 2} {
   incr rows
 }
+
+# The outline stays within the goal set at the RTL freeze, so that a later
+# netlist change raises the utilization rather than the top's die.
+set die_width [expr {$core_width + 2 * $margin_x}]
+set edge_height [expr {($south_rows + $north_rows) * $row_height}]
+set goal_rows [expr {int(floor(([setting DIE_AREA_GOAL] / $die_width - $edge_height) / $row_height))}]
+if {$goal_rows % 2} {
+  incr goal_rows -1
+}
+if {$rows > $goal_rows} {
+  puts "floorplan: $rows rows at the start utilization, $goal_rows within the outline goal"
+  set rows $goal_rows
+}
 set core_height [expr {$rows * $row_height}]
 
 set core_llx $margin_x
