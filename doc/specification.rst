@@ -474,16 +474,50 @@ A partition is therefore at least 56.2 um wide, and 60 um leaves 80 of its
 those tracks, so the partition straps are spaced to keep the north tracks
 free, or the pins alternate between M3 (pitch 0.036 um) and M5.
 
-8.5 Partition height
---------------------
+8.5 Partition height and cell count
+-----------------------------------
 
-The partition's first area assumes about 0.145 um^2 a cell on average,
-scan flops included. At 58% utilization 24,000 cells need
+The first plan assumed about 24,000 cells for the partition. Synthesis of
+the frozen RTL at ``N_MUL`` 7 gave 39,028 cells (5,400 um^2 of cell area),
+and the filter fix of design review case C7 brings it to 39,291
+(5,470 um^2). The difference lies in the filter's datapath, whose seven
+multipliers, five adders and 132 registers of 18 bits with their operand
+multiplexers were planned at about half their size, and in the scan twins
+of its 6,405 flops. The height follows from the cell area, scan twins
+included, at 58% utilization, within the outline goal of 10,420 um^2 set at
+the RTL freeze:
 
-    24,000 x 0.145 um^2 / 0.58 = 6,000 um^2
+    (5,470 + 463) um^2 / 0.58 = 10,230 um^2 of core, 76.6 um wide
+    = 496 rows; the goal leaves 494 rows, so the die is 77.0 x 135.0 um
+    (10,395 um^2) at 58.1%
 
-which is 100 um at a width of 60 um. The height is set again from the cell
-area of the first synthesis, which is in the README.
+The placed cells of both levels are given by class in the following table,
+from the routed databases built at commit 62deeed (partition run P9, top
+run T14). Fill, taps and end caps are counted apart.
+
+================================ ============ ============
+Class                            acq_port     aladfar_acq
+================================ ============ ============
+logic from synthesis             28,872       13,030
+flops (scan)                     6,405        5,905
+logic restructured by repair     4,023        419
+setup repair buffers             4,638        5,263
+hold buffers                     4,141        1,659
+slew and load repair buffers     9            802
+port buffers                     817          5,834
+clock tree buffers               305          262
+total placed                     49,210       33,174
+fill, taps and end caps          114,492      1,347,011
+================================ ============ ============
+
+The whole design places 8 x 49,210 + 33,174 = 426,854 cells. The top's
+port buffers are one for every switching port, which the sign-off asks.
+Of the partition's 4,141 hold buffers, 2,527 follow the north inputs, whose
+registers must see each symbol bit later than their clock insertion,
+because the outside may change it at the clock edge. The top's hold buffers
+fell from 7,342 to 1,659 and its slew buffers from 7,283 to 802 once the
+shift mode stopped timing the functional inputs from the edge and the
+repairs kept to the judged limits (runs T11 to T13).
 
 8.6 Die outline
 ---------------
