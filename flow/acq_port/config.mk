@@ -10,7 +10,7 @@ export PLATFORM_DIR        = $(FLOW_HOME)/platforms/asap7
 # Synthesis
 # ----------------------------------------------------------------------------
 export SYNTH_VT            = RVT LVT SLVT
-export SYNTH_EFFORT        = medium
+export SYNTH_EFFORT        = high
 export SYNTH_RTL_DIRS      = rtl/common rtl/port
 export SYNTH_BLACKBOXES    =
 
