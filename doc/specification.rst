@@ -478,44 +478,43 @@ free, or the pins alternate between M3 (pitch 0.036 um) and M5.
 -----------------------------------
 
 The first plan assumed about 24,000 cells for the partition. Synthesis of
-the frozen RTL at ``N_MUL`` 7 gave 39,028 cells (5,400 um^2 of cell area),
-and the filter fix of design review case C7 brings it to 39,291
-(5,470 um^2). The difference lies in the filter's datapath, whose seven
-multipliers, five adders and 132 registers of 18 bits with their operand
-multiplexers were planned at about half their size, and in the scan twins
-of its 6,405 flops. The height follows from the cell area, scan twins
-included, at 58% utilization, within the outline goal of 10,420 um^2 set at
-the RTL freeze:
+the frozen RTL at ``N_MUL`` 7 gave 39,028 cells (5,400 um^2 of cell area).
+The filter's datapath, whose seven multipliers, five adders and 132
+registers of 18 bits with their operand multiplexers were planned at about
+half their size, and the scan twins of its 6,405 flops make the difference.
+After the filter fix of design review case C7, synthesis at high effort
+gives 38,206 cells (5,341 um^2). The height follows from the cell area,
+scan twins included, at 58% utilization, within the outline goal of
+10,420 um^2 set at the RTL freeze:
 
-    (5,470 + 463) um^2 / 0.58 = 10,230 um^2 of core, 76.6 um wide
-    = 496 rows; the goal leaves 494 rows, so the die is 77.0 x 135.0 um
-    (10,395 um^2) at 58.1%
+    (5,341 + 463) um^2 / 0.58 = 10,007 um^2 of core, 76.6 um wide
+    = 486 rows, a die of 77.0 x 132.8 um (10,229 um^2) at 57.8%
 
 The placed cells of both levels are given by class in the following table,
-from the routed databases built at commit 62deeed (partition run P9, top
+from the routed databases built at commit 48fe8e5 (partition run P10, top
 run T14). Fill, taps and end caps are counted apart.
 
 ================================ ============ ============
 Class                            acq_port     aladfar_acq
 ================================ ============ ============
-logic from synthesis             28,872       13,030
+logic from synthesis             28,084       13,260
 flops (scan)                     6,405        5,905
-logic restructured by repair     4,023        419
-setup repair buffers             4,638        5,263
-hold buffers                     4,141        1,659
-slew and load repair buffers     9            802
-port buffers                     817          5,834
-clock tree buffers               305          262
-total placed                     49,210       33,174
-fill, taps and end caps          114,492      1,347,011
+logic restructured by repair     3,331        379
+setup repair buffers             4,747        5,345
+hold buffers                     4,442        1,852
+slew and load repair buffers     12           721
+port buffers                     817          5,832
+clock tree buffers               304          295
+total placed                     48,142       33,589
+fill, taps and end caps          113,415      1,348,771
 ================================ ============ ============
 
-The whole design places 8 x 49,210 + 33,174 = 426,854 cells. The top's
+The whole design places 8 x 48,142 + 33,589 = 418,725 cells. The top's
 port buffers are one for every switching port, which the sign-off asks.
-Of the partition's 4,141 hold buffers, 2,527 follow the north inputs, whose
+Of the partition's 4,442 hold buffers, 2,620 follow the north inputs, whose
 registers must see each symbol bit later than their clock insertion,
 because the outside may change it at the clock edge. The top's hold buffers
-fell from 7,342 to 1,659 and its slew buffers from 7,283 to 802 once the
+fell from 7,342 to 1,852 and its slew buffers from 7,283 to 721 once the
 shift mode stopped timing the functional inputs from the edge and the
 repairs kept to the judged limits (runs T11 to T13).
 
