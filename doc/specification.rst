@@ -575,8 +575,10 @@ over a partition  pairs of 0.544 um, 0.096 um apart, every      five pairs of 0.
                   at every crossing
 spine, SRAM bands pairs of 0.288 um, 0.096 um apart, every      one pair of 0.544 um, 1.6 um
 and channels      4.32 um                                       apart, in each free width
-whole die         M8 and M9 pairs of 1.6 um, 1.2 um apart, every 5.6 um, fed from the bump array
 ================= ============================================= ==================================
+
+M8 and M9 carry pairs of 1.6 um, 1.2 um apart, every 5.6 um over the whole
+die, fed from the bump array.
 
 The widths follow from the partition's current and the sheet resistances of
 the ASAP7 platform (M5 0.463, M6 0.380, M7 to M9 0.401 ohm a square, V5 11.8,

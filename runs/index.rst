@@ -40,6 +40,9 @@ T10   aladfar_acq  535ef63   routed       +12.6     0            +8.4           
 T11   aladfar_acq  000d7e6*  routed       +28.3     0            +6.9             0
 T12   aladfar_acq  b8c82da*  routed       +31.3     0            +7.2             0
 T13   aladfar_acq  b8c82da   routed       +29.9     0            +2.8             0
+P9    acq_port     62deeed   routed       -15.9     -1.39        +11.2   0        0
+P10   acq_port     68d63cf   routed       -4.3      -0.03        +9.8    0        0
+T14   aladfar_acq  48fe8e5   routed       +23.0     0            +7.3             0
 ===== ============ ========= ============ ========= ============ ======= ======== =========== ==========
 
 T11 to T13 are recorded in ``T11_T13_top_grid_and_cells.rst``. The commit
@@ -59,6 +62,10 @@ Run   Level        Commit    Command                                    Verdict 
 ===== ============ ========= ========================================== ================== ==========================
 S1    acq_port     3ae041d   ``signoff run signoff/acq_port.toml``      SIGNOFF PASS       ``signoff_excerpts.rst``
 S2    aladfar_acq  5dc9ccb   ``signoff run signoff/aladfar_acq.toml``   SIGNOFF FAIL (ir)  ``signoff_excerpts.rst``
+Q1    aladfar_acq  000d7e6*  ``--only power,ir,grid,routing`` on T11      ir 1.42% PASS      ``T11_T13_top_grid_and_cells.rst``
+Q2    aladfar_acq  b8c82da   ``--only constrained,sdc,slack`` on T13      PASS               ``T11_T13_top_grid_and_cells.rst``
+Q3    aladfar_acq  62deeed   ``--only mutants``                          27 of 30, PASS     ``signoff_excerpts.rst``
+Q4    acq_port     68d63cf   ``--only slack,electrical`` on P10          slack -1.4 ps      ``P9_P10_filter_fix.rst``
 R1    both         cd29eca   ``make reports``                           port skew missed   ``doc/reports``
 F1    both         8e0b6c8   ``make flat``                              two listed misses  ``doc/reports``
 ===== ============ ========= ========================================== ================== ==========================
