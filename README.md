@@ -15,65 +15,75 @@ port partition `acq_port`, placed eight times.
 ## Status
 
 The design is **not signed off**. Both levels are taken from RTL to GDS by
-`make port` and `make top`, and a whole sign-off run was made at each level
-in all three modes (`high_rate`, `low_rate`, `scan_shift`):
+`make port` and `make top`. The last whole sign-off runs, made before the
+changes below, are:
 
-| Level | Run | Verdict | Open items |
+| Level | Run | Verdict | Open items then |
 |---|---|---|---|
 | `acq_port` | S1, commit `3ae041d` | **SIGNOFF PASS**, 26 checks passed | none |
-| `aladfar_acq` | S2, commit `5dc9ccb` | SIGNOFF FAIL, 27 checks passed | static IR drop 2.91% against 2.0%; mutants 25 of 30 against 26 (tool: the proof step ran out of memory) |
+| `aladfar_acq` | S2, commit `5dc9ccb` | SIGNOFF FAIL, 27 checks passed | static IR drop 2.91%; mutants 25 of 30 |
 
-The top's drop comes mostly from the M6 and M7 straps around the node at
-which the sign-off draws each partition's current. Every open item,
-including the project's own checks that miss (port-clock skew, and
-shift-mode hold of the seed outputs in flat timing), stands in
-`signoff/pending` with figure and cause. The sign-off excerpts are in
-`runs/signoff_excerpts.rst`.
+Since then, and judged by sign-off runs with `--only` (runs Q1 to Q4 in
+`runs/index.rst`):
 
-**RTL freeze** is declared at commit `a0ff754`, the last commit that changed
-`rtl/`. The runs of both levels to GDS and sign-off called for no further
-RTL change. From here on an RTL change needs a reason from a report, a
-review or a failing test, and is named in its commit message.
+- The filter's covariance fault is fixed in the specification, the model
+  and the RTL (design review case C7), and the variance sweep passes at
+  1,200 and 2,001 bursts. This is an RTL change after the freeze at
+  `a0ff754`, made for the failing sweep.
+- The top's grid is laid out by region, and the sign-off's `ir` check reads
+  1.42% on VDD and 1.30% on VSS against 2.0% (Q1).
+- The testbench catches the two top survivors, and the sign-off's
+  `mutants` check at the top passes with 27 of 30 and 17 of 20 (Q3).
+- The top places 33,589 cells instead of 44,352: the shift mode no longer
+  times the functional pins from the clock edge, the SRAM clocks hang
+  higher in the tree, and repairs keep to the judged limits.
+- Open: the partition misses the sign-off's setup by 1.4 ps after the
+  filter fix (Q4), the port-clock skew is 109.9 ps against 80 ps, and the
+  flat shift-mode hold of the seed outputs waits for a flat run on the new
+  shift constraints. Each stands in `signoff/pending` with figure and
+  cause. No whole sign-off run has been made on the current commit.
+
+The sign-off excerpts are in `runs/signoff_excerpts.rst`.
+
+**RTL freeze** was declared at commit `a0ff754`. The filter fix (commit
+`94af7ca`) is the one RTL change since, made for the failing variance
+sweep and reviewed as design review case C7.
 
 ## Targets and measured results
 
-The figures come from the whole sign-off runs and the project's own
-reports on the routed layouts of runs P7 (partition) and T10 (top) in
-`runs/index.rst` (sign-off runs S1 and S2, own checks R1 and F1), at commit
-`8e0b6c8`, unless the row names another source.
-Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 3% setup
-uncertainty, hold at every corner, on extracted wires.
+Figures marked S1, S2 or F1 come from the whole sign-off runs and flat
+timing on the layouts of P7 and T10 (commit `8e0b6c8`); figures marked
+Q1 to Q4, P10 or T14 come from the runs of that name in `runs/index.rst`,
+on the commit given there, the newest being `48fe8e5`. Timing is at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV and 3% setup uncertainty, hold
+at every corner, on extracted wires.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0625 GHz (941.18 ps) | setup slack: partition +6.2 ps, top +18.1 ps, flat (both levels) +14.1 ps | sign-off slack; `make flat` |
-| Hold | no violation, 8 ps uncertainty, SS and FF | partition +11.5 ps, top +8.4 ps, flat +8.4 ps in the functional modes; flat scan shift misses by 15.9 ps on seed outputs (listed) | sign-off slack; `make flat` |
-| Insertion delay | at most 600 ps from the block pin, muxes included | port clocks 313 ps from the top pin; clk_core 414 ps, across both levels | `make flat` |
-| Skew | 80 ps per port domain | 109.9 ps at SS, 74.9 ps at FF (missed, listed); 33.9 ps without the north and seed registers, which are clocked early on purpose | `make reports` |
-| Skew | 100 ps on clk_core across the hierarchy | 38.3 ps at SS, 59.8 ps at FF over 9,321 pins | `make flat` |
+| Clock | 1.0625 GHz (941.18 ps) | setup slack: partition -1.4 ps (listed), top +30.1 ps on T13; before the filter fix partition +6.2, top +18.1, flat +14.1 | Q4, Q2; S1, S2, F1 |
+| Hold | no violation, 8 ps uncertainty, SS and FF | partition +7.1 ps, top +10.9 ps; flat +8.4 ps in the functional modes before the fix (shift-mode flat hold listed) | Q4, Q2; F1 |
+| Insertion delay | at most 600 ps from the block pin, muxes included | port clocks 313 ps from the top pin; clk_core 414 ps, across both levels | F1 |
+| Skew | 80 ps per port domain | 109.9 ps at SS, 74.9 ps at FF (missed, listed); 33.9 ps without the north and seed registers, which are clocked early on purpose | R1 |
+| Skew | 100 ps on clk_core across the hierarchy | 38.3 ps at SS, 59.8 ps at FF over 9,321 pins | F1 |
 | Seed latency | at most 800 port cycles | 752 | testbench `FIGURE seed_latency` |
 | Acquisition period (shortest grant) | 800 port cycles | 800 sustained on all eight ports | testbench `FIGURE acq_period` |
 | Rate mux output | no pulse under 470 ps | shortest phase 471 ps on every port | `make rate-change` |
+| Filter covariance | every variance positive (design review R8) | smallest diagonal 43 before the floor over 2,001 bursts | `python3 -m model.sweep 667` |
 | Multipliers per filter (`N_MUL`) | 6 to 8 | 7, slot 46 of 48 cycles (6 need 51) | `python3 -m model.schedule --check` |
-| Partition cells | about 24,000 (limit 48,000) | 39,028 synthesized, 48,273 placed | partition sign-off |
-| Top own cells | about 16,000 (limit 32,000) | 19,415 synthesized, 44,340 placed with 5,880 port buffers; 430,524 placed over both levels | top sign-off |
-| SLVT share | at most 25% of cells | partition 17.8%, top 0%, whole design 16.4% | `make reports` |
-| Partition utilization | 58% at the start | 58.4% at the floorplan, 68.9% routed (77.0 x 133.9 um) | `make reports`, partition sign-off |
-| Outline | 4:1 | 766.9 x 193.3 um (3.97:1), 0.148 mm2 | top floorplan |
-| Channels | at most 12 um | 6.4 um between partitions, 12.0 um in the SRAM channels | `make reports` |
-| Routing layers | partition M1-M5, top M1-M7, a third of M7 kept | as specified; 33.3% of the M7 width in stripes, no top wire on them | `make reports` |
-| North-edge pin order | per port in port order: symbol bus, valid, burst marker, both clocks | 4,680 north pins in 56 runs, no fault; the table is in `doc/reports/layout.rpt` | `make reports` |
-| Scan chains | every chain shifts through | partition: 4 chains (1,962, 1,962 and 1,961 flops on the port clock, 418 on clk_core); top: 4 own chains of 1,473 to 1,474 flops and the 32 partition chains through its pins | `make scan-sim` |
+| Partition cells | about 24,000 planned (limit 48,000) | 38,206 synthesized, 48,142 placed; the plan is corrected in the specification | P10 |
+| Top own cells | about 16,000 (limit 32,000) | 19,415 synthesized, 33,589 placed with 5,832 port buffers; 418,725 placed over both levels | T14 |
+| SLVT share | at most 25% of cells | partition 15.0%, top 0%, whole design 13.8% | P10, T14 |
+| Partition outline | goal 10,420 um2 | 77.0 x 132.8 um (10,229 um2), 57.8% at the floorplan | P10 |
+| Die outline | goal 149,800 um2, 4:1 | 766.9 x 192.2 um (147,420 um2, 3.99:1) | T14 |
+| Channels | at most 12 um | 6.4 um between partitions, 12.0 um in the SRAM channels | R1 |
+| Routing layers | partition M1-M5, top M1-M7, a third of M7 kept | as specified; 33.3% of the M7 width in stripes, no top wire on them | R1 |
+| North-edge pin order | per port in port order: symbol bus, valid, burst marker, both clocks | 4,680 north pins in 56 runs, no fault; committed in `doc/reports/north_pins.csv` | R1, `make north-pins` |
+| Scan chains | every chain shifts through | partition: 4 chains (1,962, 1,962 and 1,961 flops on the port clock, 418 on clk_core); top: 4 own chains and the 32 partition chains, with every functional input toggling | `make scan-sim` |
 | Unknowns after reset | no control output unknown | none, from three random starts | `make xsim` |
-| Static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition 0.32%, top 2.91% on VDD and VSS (missed, listed) | sign-off ir |
-| Power | (no limit) | partition 18.0 mW on the sustained workload, top 184.6 mW with the partitions | sign-off power |
-| Mutants | 85% of 30, 70% of 20 in control logic | partition 86.7% and 85%; top 83.3% (25 of 30, listed) and 85% | sign-off mutants |
-| Coverage | 90% of lines and branches | partition 98.7% and 95.9%; top 98.5% and 96.1% | sign-off coverage |
-
-The filter's covariance sweep (`python3 -m model.sweep 400`) still finds two
-repeat bursts in 1,200 whose diagonal falls below zero before the variance
-floor holds it. This and every other open item stand in `signoff/pending`
-with figure and cause.
+| Static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition 0.32% (S1); top 1.42% VDD, 1.30% VSS | S1, Q1 |
+| Power | (no limit) | partition 18.0 mW on the sustained workload, top 184.7 mW with the partitions | S1, Q1 |
+| Mutants | 85% of 30, 70% of 20 in control logic | partition 86.7% and 85% (S1); top 90% and 85% | S1, Q3 |
+| Coverage | 90% of lines and branches | partition 98.7% and 95.9%; top 98.5% and 96.1% | S1, S2 |
 
 ## Building and testing
 
@@ -99,6 +109,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
 - the partition through placement, with its checks, abstract, timing views
   and equivalence of the placed netlist (`make flow-port`);
 - the top through placement and first global route (`make flow-top`);
+- the committed north-edge pin table against the top's database (`make north-pins`);
 - a scan shift simulation through every chain of the placed netlists
   (`make scan-sim`);
 - `signoff run --early` on both levels (`make early`).
@@ -115,6 +126,9 @@ check runs through `scripts/own_check.sh`, which lets a failing check pass
 only while it stands in `signoff/pending`, and each has a refusal target
 that feeds it a bad input.
 
+`make handoff` collects the hand-off views of both levels into
+`build/handoff` with a manifest, and `make handoff-checks` checks them
+(LEF against GDS, Liberty arcs against the layout, SDC read-back).
 `make help` lists the other targets. Build results go to `build/`, which is
 not part of the repository.
 
