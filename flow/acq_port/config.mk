@@ -151,6 +151,9 @@ export GRT_LEAST_HOLD      = -5
 export RCX_RULES           = $(PLATFORM_DIR)/rcx_patterns.rules
 export ROUTE_REPAIR_ROUNDS = 1
 export ROUTE_SETUP_MARGIN  = 0
+# threshold swap after routing: slack aimed at (SS) and hold kept (FF), ps
+export ROUTE_SWAP_TARGET   = 6
+export ROUTE_SWAP_HOLD_FLOOR = 15
 
 # ----------------------------------------------------------------------------
 # Finish
