@@ -48,12 +48,13 @@ found and fixed at their source:
   ``rx_sym`` against ``scan_clk``, and the shift mode timed the functional
   inputs with a minimum of 0 at the mean ``scan_clk`` arrival. While the
   chains shift every scan flop takes SI, so nothing captures those inputs:
-  the shift mode now gives them 50% to 90% of the period from the
-  ``scan_clk`` pin, the flow no longer times them on ``scan_clk``, and the
+  the shift mode now gives them 50% to 90% of the period from the mean
+  ``scan_clk`` arrival, the flow no longer times them on ``scan_clk``, and the
   scan shift simulation toggles them at both edges and between them. The
   sign-off's ``constrained`` check refuses a port with no delay in a mode
   (4,731 inputs and 1,064 outputs in a first try), so the functional ports
-  keep a budget there.
+  keep a budget there, and its ``lock`` check refuses a budget against the
+  pin in an unlocked file, so every budget counts from the mean arrival.
 - 1,358 hold buffers sat on the SRAMs' write-data pins. Each SRAM clock pin
   hung one level above the leaf of its port registers behind a buffer of
   its own 84 um up the channel, about 80 ps after the registers at SS,

@@ -45,18 +45,16 @@ input_pct  = [0, 40]
 output_pct = [0, 40]
 
 # Nothing captures the functional ports while the chains shift; the chip
-# changes the inputs only while scan_clk is low (integration notes, test).
+# changes the inputs only late in the shift cycle (integration notes, test).
 [[timing.port]]
 name       = ["p*_rx_sym*", "p*_rx_valid", "p*_rx_sob*", "s_axis_tdata*", "s_axis_tvalid", "s_axis_tlast", "m_axis_tready"]
 modes      = ["scan_shift"]
 input_pct  = [50, 90]
-against    = "pin"
 
 [[timing.port]]
 name       = ["p*_seed*", "s_axis_tready", "m_axis_tdata*", "m_axis_tvalid"]
 modes      = ["scan_shift"]
 output_pct = [0, 40]
-against    = "pin"
 
 # ----------------------------------------------------------------------------
 # Macros
