@@ -115,3 +115,47 @@ Both slack failures come from scan_clk reaching functional registers
 through the mapped test mux (record ``P6_T7_test_mux.rst``). Neither run was
 repeated after the fix in this session, and no whole sign-off run of either
 level has been made.
+
+6 Runs with --only after S1 and S2
+==================================
+
+These runs judge single checks on the layouts of runs T11 to T14 and P10
+(``runs/index.rst``). They are not whole runs, so their verdict line reads
+FAIL where a pending row that they cleared was still listed, or PARTIAL.
+
+Q1, ``--only power,ir,grid,routing -D top_build=...`` on T11 (the grid by
+region, partition of S1)::
+
+    PASS  power        20 of 20 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  routing      router_violations=0
+    ir    drop/VDD  1.4219 % (at most 2), 9.95 mV at u_port0 (91.344, 120.69)
+          drop/VSS  1.2964 % (at most 2), 9.07 mV at u_port2 (257.904, 120.69)
+          fail pending/*: nothing fails under the pending row aladfar_acq:ir: remove the row
+
+Q2, ``--only constrained,sdc,slack`` on T13::
+
+    PASS  slack        60 of 60 items passed
+    PASS  constrained  26 of 26 items passed
+    PASS  sdc          46 of 46 items passed
+    figures: setup_slack_ns=0.030123 hold_slack_ns=0.010878
+
+Q3, ``--only mutants -j 4`` on the merged RTL and testbench::
+
+    90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+    note: survivors were not tried for equivalence: yosys exited with -9
+    fail pending/*: nothing fails under the pending row aladfar_acq:mutants: remove the row
+
+Q4, ``--only slack,electrical`` on the partition of P10::
+
+    FAIL  slack  setup/high_rate/SS: -0.001366 ns, rx_valid to u_rx_capture.rx_valid_q
+                 output_setup/high_rate/SS: -0.001023 ns, u_seed_out.seed[4] to seed[4]
+    PASS  electrical   19 of 19 items passed
+
+Q5, ``--only slack,electrical,clocks`` on the partition after the threshold
+swap (commit ac13f0d)::
+
+    PASS  electrical   19 of 19 items passed
+    slack  51 of 52 items passed
+           fail pending/*: nothing fails under the pending row acq_port:slack: remove the row
