@@ -40,15 +40,22 @@ Run   Commit    Change                       Setup (ps)   Outline (um) Sign-off 
 P7    e008248   before the filter fix        +2.4         77.0 x 133.9 +6.2 (S1)
 P9    62deeed   filter fix, outline goal     -15.9        77.0 x 135.0 not run
 P10   68d63cf   synthesis at high effort     -4.3         77.0 x 132.8 -1.4 (rx_valid), -1.0 (seed[4])
+P11   ac13f0d   threshold swap after routing +6.0         77.0 x 132.8 PASS (Q5)
 ===== ========= ============================ ============ ============ =============================
 
-3 Open
-======
+3 Threshold swap (P11)
+======================
 
-P10 misses the sign-off's setup by 1.4 ps on ``rx_valid`` and by 1.0 ps on
+P10 missed the sign-off's setup by 1.4 ps on ``rx_valid`` and by 1.0 ps on
 ``seed[4]``. The input register of ``rx_valid`` sits on the main tree
-(236 ps after the pin at SS) behind six hold buffers, and ``seed[4]``
-leaves from a register on an early buffer. Both are pin paths of the port
-clock, whose early branches the port-clock skew work changes, so no ECO was
-made on this database. A whole sign-off run of the partition has not been
-made since the filter fix.
+(236 ps after the pin at SS) behind six hold buffers, whose endpoints kept
+65 ps of hold at FF, and ``seed[4]`` leaves from a register on an early
+buffer. The route step now ends with a scripted swap on the routed
+database: cells on paths within 6 ps of the target at SS take their SLVT
+twin (same footprint and pins, so no wire moves), and delay cells on such
+paths are swapped one at a time only while the endpoint keeps 15 ps of
+hold at FF. It swapped 163 logic and 7 delay cells (SLVT 15.3%), the flow
+reads +6.0 ps at SS and +9.8 ps of hold at FF, equivalence holds, and the
+sign-off's slack and electrical checks pass (Q5). The top rebuilt on these
+views (T15) meets +11.5 ps at SS after its routed repair round. A whole
+sign-off run of the partition has not been made since the filter fix.

@@ -43,6 +43,8 @@ T13   aladfar_acq  b8c82da   routed       +29.9     0            +2.8           
 P9    acq_port     62deeed   routed       -15.9     -1.39        +11.2   0        0
 P10   acq_port     68d63cf   routed       -4.3      -0.03        +9.8    0        0
 T14   aladfar_acq  48fe8e5   routed       +23.0     0            +7.3             0
+P11   acq_port     ac13f0d   routed       +6.0      0            +9.8    0        0
+T15   aladfar_acq  ac13f0d   routed       +11.5     0            +9.7             0
 ===== ============ ========= ============ ========= ============ ======= ======== =========== ==========
 
 T11 to T13 are recorded in ``T11_T13_top_grid_and_cells.rst``. The commit
@@ -66,6 +68,7 @@ Q1    aladfar_acq  000d7e6*  ``--only power,ir,grid,routing`` on T11      ir 1.4
 Q2    aladfar_acq  b8c82da   ``--only constrained,sdc,slack`` on T13      PASS               ``T11_T13_top_grid_and_cells.rst``
 Q3    aladfar_acq  62deeed   ``--only mutants``                          27 of 30, PASS     ``signoff_excerpts.rst``
 Q4    acq_port     68d63cf   ``--only slack,electrical`` on P10          slack -1.4 ps      ``P9_P10_filter_fix.rst``
+Q5    acq_port     ac13f0d   ``--only slack,electrical,clocks`` on P11   slack PASS         ``signoff_excerpts.rst``
 R1    both         cd29eca   ``make reports``                           port skew missed   ``doc/reports``
 F1    both         8e0b6c8   ``make flat``                              two listed misses  ``doc/reports``
 ===== ============ ========= ========================================== ================== ==========================

@@ -37,11 +37,14 @@ Since then, and judged by sign-off runs with `--only` (runs Q1 to Q4 in
 - The top places 33,589 cells instead of 44,352: the shift mode no longer
   times the functional pins from the clock edge, the SRAM clocks hang
   higher in the tree, and repairs keep to the judged limits.
-- Open: the partition misses the sign-off's setup by 1.4 ps after the
-  filter fix (Q4), the port-clock skew is 109.9 ps against 80 ps, and the
-  flat shift-mode hold of the seed outputs waits for a flat run on the new
-  shift constraints. Each stands in `signoff/pending` with figure and
-  cause. No whole sign-off run has been made on the current commit.
+- After the filter fix the partition is synthesized at high effort, and
+  its route step ends with a scripted threshold swap of the last setup
+  misses; the sign-off's slack check passes again (Q5).
+- Open: the port-clock skew is 109.9 ps against 80 ps, and the flat
+  shift-mode hold of the seed outputs (15.9 ps in F1). Each stands in
+  `signoff/pending` with figure and cause. No whole sign-off run has been
+  made on the current commit, so the current layouts are judged only by
+  the checks named above.
 
 The sign-off excerpts are in `runs/signoff_excerpts.rst`.
 
@@ -54,14 +57,14 @@ sweep and reviewed as design review case C7.
 Figures marked S1, S2 or F1 come from the whole sign-off runs and flat
 timing on the layouts of P7 and T10 (commit `8e0b6c8`); figures marked
 Q1 to Q4, P10 or T14 come from the runs of that name in `runs/index.rst`,
-on the commit given there, the newest being `48fe8e5`. Timing is at the
+on the commit given there, the newest being `ac13f0d`. Timing is at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV and 3% setup uncertainty, hold
 at every corner, on extracted wires.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0625 GHz (941.18 ps) | setup slack: partition -1.4 ps (listed), top +30.1 ps on T13; before the filter fix partition +6.2, top +18.1, flat +14.1 | Q4, Q2; S1, S2, F1 |
-| Hold | no violation, 8 ps uncertainty, SS and FF | partition +7.1 ps, top +10.9 ps; flat +8.4 ps in the functional modes before the fix (shift-mode flat hold listed) | Q4, Q2; F1 |
+| Clock | 1.0625 GHz (941.18 ps) | setup: partition meets the sign-off's slack check (Q5; flow +6.0 ps, P11), top +30.1 ps on T13 (Q2) and +11.5 ps in the flow on T15; before the filter fix partition +6.2, top +18.1, flat +14.1 | Q5, Q2, T15; S1, S2, F1 |
+| Hold | no violation, 8 ps uncertainty, SS and FF | partition +7.1 ps (Q4), top +10.9 ps (Q2); flat +8.4 ps in the functional modes before the fix (shift-mode flat hold listed) | Q4, Q2; F1 |
 | Insertion delay | at most 600 ps from the block pin, muxes included | port clocks 313 ps from the top pin; clk_core 414 ps, across both levels | F1 |
 | Skew | 80 ps per port domain | 109.9 ps at SS, 74.9 ps at FF (missed, listed); 33.9 ps without the north and seed registers, which are clocked early on purpose | R1 |
 | Skew | 100 ps on clk_core across the hierarchy | 38.3 ps at SS, 59.8 ps at FF over 9,321 pins | F1 |
