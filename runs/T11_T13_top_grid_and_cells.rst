@@ -48,7 +48,7 @@ found and fixed at their source:
   ``rx_sym`` against ``scan_clk``, and the shift mode timed the functional
   inputs with a minimum of 0 at the mean ``scan_clk`` arrival. While the
   chains shift every scan flop takes SI, so nothing captures those inputs:
-  the shift mode now gives them 50% to 90% of the period from the mean
+  the shift mode now gives them 50% to 80% of the period from the mean
   ``scan_clk`` arrival, the flow no longer times them on ``scan_clk``, and the
   scan shift simulation toggles them at both edges and between them. The
   sign-off's ``constrained`` check refuses a port with no delay in a mode

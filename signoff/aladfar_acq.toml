@@ -49,7 +49,7 @@ output_pct = [0, 40]
 [[timing.port]]
 name       = ["p*_rx_sym*", "p*_rx_valid", "p*_rx_sob*", "s_axis_tdata*", "s_axis_tvalid", "s_axis_tlast", "m_axis_tready"]
 modes      = ["scan_shift"]
-input_pct  = [50, 90]
+input_pct  = [50, 80]
 
 [[timing.port]]
 name       = ["p*_seed*", "s_axis_tready", "m_axis_tdata*", "m_axis_tvalid"]

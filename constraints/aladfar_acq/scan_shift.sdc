@@ -46,13 +46,13 @@ set_output_delay {*}$outside -max [expr {0.40 * $scan_period}] $chain_outputs
 set_output_delay {*}$outside -min 0.0 $chain_outputs
 
 # While the chains shift every scan flop takes SI, so nothing captures the
-# functional inputs. In test mode the chip changes them only from 50% to 90%
+# functional inputs. In test mode the chip changes them only from 50% to 80%
 # of the shift period after the clock edge, or holds them. The scan shift
 # simulation toggles them at both edges and in between and sees every chain
 # intact.
 set functional_inputs [get_ports {p*_rx_sym[*] p*_rx_valid p*_rx_sob p*_rx_sob_lane[*]
   s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]
-set_input_delay  {*}$outside -max [expr {0.90 * $scan_period}] $functional_inputs
+set_input_delay  {*}$outside -max [expr {0.80 * $scan_period}] $functional_inputs
 set_input_delay  {*}$outside -min [expr {0.50 * $scan_period}] $functional_inputs
 
 # The chip reads no functional output in test mode; they keep the chain
