@@ -69,6 +69,7 @@ Q2    aladfar_acq  b8c82da   ``--only constrained,sdc,slack`` on T13      PASS  
 Q3    aladfar_acq  62deeed   ``--only mutants``                          27 of 30, PASS     ``signoff_excerpts.rst``
 Q4    acq_port     68d63cf   ``--only slack,electrical`` on P10          slack -1.4 ps      ``P9_P10_filter_fix.rst``
 Q5    acq_port     ac13f0d   ``--only slack,electrical,clocks`` on P11   slack PASS         ``signoff_excerpts.rst``
+Q6    aladfar_acq  4e11b12   ``--only slack,electrical`` on T15          PASS               ``signoff_excerpts.rst``
 R1    both         cd29eca   ``make reports``                           port skew missed   ``doc/reports``
 F1    both         8e0b6c8   ``make flat``                              two listed misses  ``doc/reports``
 ===== ============ ========= ========================================== ================== ==========================

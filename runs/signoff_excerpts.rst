@@ -159,3 +159,14 @@ swap (commit ac13f0d)::
     PASS  electrical   19 of 19 items passed
     slack  51 of 52 items passed
            fail pending/*: nothing fails under the pending row acq_port:slack: remove the row
+
+Q6, ``--only slack,electrical`` on the top of T15 with the partition of P11
+and the shift budgets of commit 4e11b12::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        60 of 60 items passed
+    figures: setup_slack_ns=0.034211 hold_slack_ns=0.009493
+
+A first try with the functional inputs' shift budget at 90% from the mean
+arrival failed setup in scan_shift by 150 ps on the partitions' rx_sym arcs
+(3,005 of 17,502 endpoints); 80% passes.

@@ -23,7 +23,7 @@ changes below, are:
 | `acq_port` | S1, commit `3ae041d` | **SIGNOFF PASS**, 26 checks passed | none |
 | `aladfar_acq` | S2, commit `5dc9ccb` | SIGNOFF FAIL, 27 checks passed | static IR drop 2.91%; mutants 25 of 30 |
 
-Since then, and judged by sign-off runs with `--only` (runs Q1 to Q4 in
+Since then, and judged by sign-off runs with `--only` (runs Q1 to Q6 in
 `runs/index.rst`):
 
 - The filter's covariance fault is fixed in the specification, the model
@@ -63,8 +63,8 @@ at every corner, on extracted wires.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0625 GHz (941.18 ps) | setup: partition meets the sign-off's slack check (Q5; flow +6.0 ps, P11), top +30.1 ps on T13 (Q2) and +11.5 ps in the flow on T15; before the filter fix partition +6.2, top +18.1, flat +14.1 | Q5, Q2, T15; S1, S2, F1 |
-| Hold | no violation, 8 ps uncertainty, SS and FF | partition +7.1 ps (Q4), top +10.9 ps (Q2); flat +8.4 ps in the functional modes before the fix (shift-mode flat hold listed) | Q4, Q2; F1 |
+| Clock | 1.0625 GHz (941.18 ps) | setup: partition meets the sign-off's slack check (Q5; flow +6.0 ps, P11), top +34.2 ps on T15 (Q6); before the filter fix partition +6.2, top +18.1, flat +14.1 | Q5, Q6; S1, S2, F1 |
+| Hold | no violation, 8 ps uncertainty, SS and FF | partition +7.1 ps (Q4), top +9.5 ps (Q6); flat +8.4 ps in the functional modes before the fix (shift-mode flat hold listed) | Q4, Q6; F1 |
 | Insertion delay | at most 600 ps from the block pin, muxes included | port clocks 313 ps from the top pin; clk_core 414 ps, across both levels | F1 |
 | Skew | 80 ps per port domain | 109.9 ps at SS, 74.9 ps at FF (missed, listed); 33.9 ps without the north and seed registers, which are clocked early on purpose | R1 |
 | Skew | 100 ps on clk_core across the hierarchy | 38.3 ps at SS, 59.8 ps at FF over 9,321 pins | F1 |
