@@ -56,8 +56,8 @@ sweep and reviewed as design review case C7.
 
 Figures marked S1, S2 or F1 come from the whole sign-off runs and flat
 timing on the layouts of P7 and T10 (commit `8e0b6c8`); figures marked
-Q1 to Q4, P10 or T14 come from the runs of that name in `runs/index.rst`,
-on the commit given there, the newest being `ac13f0d`. Timing is at the
+Q1 to Q6, P10, P11, T14 or T15 come from the runs of that name in `runs/index.rst`,
+on the commit given there, the newest being `4e11b12`. Timing is at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV and 3% setup uncertainty, hold
 at every corner, on extracted wires.
 
