@@ -117,7 +117,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
   (`make scan-sim`);
 - `signoff run --early` on both levels (`make early`).
 
-A clean-clone run of `.ci/run` at commit `1a2f72a` passed in 24 minutes.
+A clean-clone run of `.ci/run` at commit `4e11b12` passed in 24 minutes.
 
 `make port` and `make top` take both levels to routed databases, GDS and
 hand-off views (about 3 minutes each). `make signoff` then runs the whole
