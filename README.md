@@ -40,7 +40,9 @@ Since then, and judged by sign-off runs with `--only` (runs Q1 to Q6 in
 - After the filter fix the partition is synthesized at high effort, and
   its route step ends with a scripted threshold swap of the last setup
   misses; the sign-off's slack check passes again (Q5).
-- Open: the port-clock skew is 109.9 ps against 80 ps, and the flat
+- Open: the port-clock skew is 109.9 ps against 80 ps (a fix built on the
+  RTL before the filter fix, 54.8 ps at SS, waits on branch `portclk` for a
+  rebuild on the current RTL), and the flat
   shift-mode hold of the seed outputs (15.9 ps in F1). Each stands in
   `signoff/pending` with figure and cause. No whole sign-off run has been
   made on the current commit, so the current layouts are judged only by
@@ -81,7 +83,7 @@ at every corner, on extracted wires.
 | Channels | at most 12 um | 6.4 um between partitions, 12.0 um in the SRAM channels | R1 |
 | Routing layers | partition M1-M5, top M1-M7, a third of M7 kept | as specified; 33.3% of the M7 width in stripes, no top wire on them | R1 |
 | North-edge pin order | per port in port order: symbol bus, valid, burst marker, both clocks | 4,680 north pins in 56 runs, no fault; committed in `doc/reports/north_pins.csv` | R1, `make north-pins` |
-| Scan chains | every chain shifts through | partition: 4 chains (1,962, 1,962 and 1,961 flops on the port clock, 418 on clk_core); top: 4 own chains and the 32 partition chains, with every functional input toggling | `make scan-sim` |
+| Scan chains | every chain shifts through | partition: 4 chains (1,980, 1,980 and 1,979 flops on the port clock, 418 on clk_core); top: 4 own chains and the 32 partition chains, with every functional input toggling | `make scan-sim` in the clean-clone CI at 4e11b12 |
 | Unknowns after reset | no control output unknown | none, from three random starts | `make xsim` |
 | Static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition 0.32% (S1); top 1.42% VDD, 1.30% VSS | S1, Q1 |
 | Power | (no limit) | partition 18.0 mW on the sustained workload, top 184.7 mW with the partitions | S1, Q1 |
