@@ -35,7 +35,8 @@ help:
 	@echo "make top         top from synthesis to routed database and GDS"
 	@echo "make signoff-top sign-off of the top's layout (timing, layout checks)"
 	@echo "make early       early sign-off (constraints, taps) of both levels"
-	@echo "make signoff     whole sign-off runs at both levels and the project's own checks"
+	@echo "make signoff     both levels built, whole sign-off runs at both levels and the project's own checks"
+	@echo "make release     make signoff with the release bars, then the hand-off views and their checks"
 	@echo "make handoff     hand-off views of both levels into build/handoff, with a manifest"
 	@echo "make handoff-checks LEF against GDS, Liberty against the layout, SDC read-back, refusals"
 	@echo "make north-pins  committed north pin table against the top's database"
@@ -134,18 +135,37 @@ signoff-top:
 # Sign-off: a whole run at each level, the partition first, then the
 # project's own checks. Every part runs; the target fails if any part did.
 # ----------------------------------------------------------------------------
-.PHONY: signoff-runs
+# SIGNOFF_FLAGS passes options to both whole runs: --release for the
+# release bars, --record to renew runs/signoff.csv after a change that
+# moves the main figures.
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff-runs layouts release
 signoff-runs:
 	status=0; \
-	$(SIGNOFF) signoff/acq_port.toml || status=1; \
-	$(SIGNOFF) signoff/aladfar_acq.toml || status=1; \
+	$(SIGNOFF) signoff/acq_port.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) signoff/aladfar_acq.toml $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
-signoff:
+# Both levels to GDS and their routed views; on a built tree only what
+# changed is redone.
+layouts:
+	$(MAKE) --no-print-directory port
+	$(MAKE) --no-print-directory top
+
+signoff: layouts
 	status=0; \
 	for target in signoff-runs scan-sim xsim reports flat; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
+	exit $$status
+
+# The release: the whole runs with the release bars, the own checks, and the
+# hand-off views with their checks.
+release:
+	status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)" || status=1; \
+	$(MAKE) --no-print-directory handoff-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
