@@ -74,13 +74,6 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 # ----------------------------------------------------------------------------
-# Registers clocked apart for pin timing
-# ----------------------------------------------------------------------------
-[[timing.offset]]
-name   = ["u_rx_capture.rx_*", "u_seed_out.seed*"]
-reason = "the north input registers hang on the port tree's root, since inputs that may change at the pin's clock edge need hold delay as long as the insertion to them; the seed registers hang on early buffers three levels up, since 40% of the period at the pin must hold insertion, clock to output and the port buffer (constraints notes, port budgets)"
-
-# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 # The partition's testbench runs inside the top, whose SRAMs it needs.

@@ -39,6 +39,18 @@ set_output_delay {*}$outside -add_delay -min 0.0 [get_ports {scan_out[*]}]
 set_input_delay  {*}$outside -max [expr {0.45 * $scan_period}] [get_ports scan_en]
 set_input_delay  {*}$outside -min 0.0 [get_ports scan_en]
 
+# Capture under scan_clk would see the whole skew between the core and port
+# trees on the crossings, which are asynchronous in function and captured
+# across in no sign-off mode. In shift the scan flops take SI, so their D
+# pins lose the hold check from the core domain under every clock, as in the
+# functional modes. The synchronizers' first stages take D in shift too and
+# keep theirs. Before the scan swap there are no scan flops.
+set shifted [get_pins -quiet -of_objects [all_registers -clock clk_rx_h] -filter "name == SE"]
+if {[llength $shifted] > 0} {
+  set_false_path -hold -from [all_registers -clock clk_core] \
+    -to [get_pins -of_objects [get_cells -of_objects $shifted] -filter "name == D"]
+}
+
 # test_mode is static and drives only the test muxes, bounded to one scan
 # period
 set_max_delay 10000.0 -ignore_clock_latency -from [get_ports test_mode]

@@ -124,14 +124,16 @@ export CTS_MAX_SKEW        = 50
 export CTS_MAX_SLEW        = 70
 export CTS_CLUSTER_SIZE    = 25
 export CTS_SKIP_NETS       = clk_rx_h clk_rx_l
-# clock gate of the north input registers, on the root of the port tree
+# clock gate of the north input registers, on the output of the root buffer
 export CTS_EARLY_GATES     = u_rx_capture.u_symbol_gate.u_icg
-# seed output registers, on buffers of their own three levels up the tree
+# seed output registers, on buffers of their own fed from the tree three
+# levels up; seed_valid on a buffer alone
 export CTS_EARLY_REGISTERS = ^u_seed_out\.seed
 export CTS_EARLY_LEVELS    = 3
 export CTS_EARLIEST_REGISTERS = ^u_seed_out\.seed_valid
 export CTS_SETUP_MARGIN    = 0
-export HOLD_SLACK_MARGIN   = 10
+# hold margin over the 8 ps uncertainty, for the top's flat timing
+export HOLD_SLACK_MARGIN   = 5
 export HOLD_DELAY_CELLS    = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export HOLD_BUFFER_PERCENT = 40
 # rate mux select flops, on the rate pins ahead of the tree

@@ -44,30 +44,54 @@ foreach net [setting CTS_SKIP_NETS] {
     -buffer_name clkbuf_pin_$net -net_name ${net}_pin
 }
 
+# A tree buffer left without loads by the moves below goes, and so does
+# each buffer above it that drove nothing else.
+proc drop_unloaded_branch {net} {
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match clkbuf* [$driver getName]]} {
+      return
+    }
+    set above [[$driver findITerm A] getNet]
+    puts "unloaded tree buffer [$driver getName] removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
 # The north inputs may change at the clock edge at the pin, so each needs as
-# much delay as the insertion to its register, and at the fast corner more
-# than setup leaves room for at the slow one. Their registers' clock gate
-# therefore hangs on the root net of its tree, ahead of the tree's buffers.
+# much delay as the insertion to its register. Their registers' clock gate
+# therefore hangs on the output of the tree's root buffer, ahead of the rest
+# of the tree. On the test mux's own output it slowed the whole tree by 11 ps
+# and came more than 80 ps ahead of the latest register.
 set block [ord::get_db_block]
 foreach name [setting CTS_EARLY_GATES] {
   set clock_pin [[$block findInst $name] findITerm CLK]
-  set net [$clock_pin getNet]
+  set old [$clock_pin getNet]
+  set net $old
+  set root_net $old
   while 1 {
     set driver [[$net getFirstOutput] getInst]
     if {![string match clkbuf* [$driver getName]]} {
       break
     }
+    set root_net $net
     set net [[$driver findITerm A] getNet]
   }
   $clock_pin disconnect
-  $clock_pin connect $net
-  puts "clock gate $name on [$net getName], driven by [$driver getName]"
+  $clock_pin connect $root_net
+  drop_unloaded_branch $old
+  puts "clock gate $name on [$root_net getName]"
 }
 
 # The seed outputs leave 40% of the period for insertion, clock to output
 # and the port buffer, which the full tree does not fit in. Their registers
-# get buffers of their own, CTS_EARLY_LEVELS levels up the tree, in groups
-# of at most CTS_CLUSTER_SIZE by position; paths into them have the slack.
+# get buffers of their own in equal groups of at most CTS_CLUSTER_SIZE by
+# position. One feed buffer beside the tree's branch towards them drives the
+# group buffers from the net CTS_EARLY_LEVELS levels up, so that the tree
+# net carries a single load for them. As six loads there they held the
+# south half of the tree 12 ps late.
 set pins {}
 foreach inst [$block getInsts] {
   if {[regexp [setting CTS_EARLY_REGISTERS] [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
@@ -77,36 +101,44 @@ foreach inst [$block getInsts] {
 set pins [lsort -integer -index 0 $pins]
 set net [[lindex $pins 0 1] getNet]
 for {set level 0} {$level < [setting CTS_EARLY_LEVELS]} {incr level} {
-  set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  set branch [[$net getFirstOutput] getInst]
+  set net [[$branch findITerm A] getNet]
 }
-# The seed valid flag leaves through an inverter and the port buffer, one
-# stage more than the seed bits, so its register skips the early buffer.
+
+set master [[ord::get_db] findMaster [setting CTS_ROOT_BUF]]
+set feed [odb::dbInst_create $block $master clkbuf_early_feed]
+set feed_net [odb::dbNet_create $block clk_early_feed]
+$feed_net setSigType CLOCK
+[$feed findITerm A] connect $net
+[$feed findITerm Y] connect $feed_net
+$feed setLocation {*}[$branch getLocation]
+$feed setPlacementStatus PLACED
+puts "early feed on [$net getName] beside [$branch getName]"
+
+# The seed valid flag leaves from an RVT register, 25 ps slower to its
+# output than the SLVT seed bits, so it takes a buffer of its own on the
+# feed net, about 8 ps ahead of the groups.
+set groups {}
 set grouped {}
 foreach item $pins {
-  set pin [lindex $item 1]
-  if {[regexp [setting CTS_EARLIEST_REGISTERS] [[$pin getInst] getName]]} {
-    set old [$pin getNet]
-    $pin disconnect
-    $pin connect $net
-    if {[llength [$old getITerms]] == 1} {
-      odb::dbInst_destroy [[$old getFirstOutput] getInst]
-      odb::dbNet_destroy $old
-    }
-    puts "earliest clock: [[$pin getInst] getName] on [$net getName]"
+  if {[regexp [setting CTS_EARLIEST_REGISTERS] [[[lindex $item 1] getInst] getName]]} {
+    lappend groups [list $item]
   } else {
     lappend grouped $item
   }
 }
-set pins $grouped
+set count [expr {([llength $grouped] + [setting CTS_CLUSTER_SIZE] - 1) / [setting CTS_CLUSTER_SIZE]}]
+set size [expr {([llength $grouped] + $count - 1) / $count}]
+for {set first 0} {$first < [llength $grouped]} {incr first $size} {
+  lappend groups [lrange $grouped $first [expr {$first + $size - 1}]]
+}
 
-set master [[ord::get_db] findMaster [setting CTS_ROOT_BUF]]
-set size [setting CTS_CLUSTER_SIZE]
-for {set first 0} {$first < [llength $pins]} {incr first $size} {
-  set group [lrange $pins $first [expr {$first + $size - 1}]]
+set first 0
+foreach group $groups {
   set buffer [odb::dbInst_create $block $master clkbuf_early_$first]
   set out [odb::dbNet_create $block clk_early_$first]
   $out setSigType CLOCK
-  [$buffer findITerm A] connect $net
+  [$buffer findITerm A] connect $feed_net
   [$buffer findITerm Y] connect $out
   set x 0
   set y 0
@@ -118,16 +150,12 @@ for {set first 0} {$first < [llength $pins]} {incr first $size} {
     lassign [[$pin getInst] getLocation] pin_x pin_y
     incr x $pin_x
     incr y $pin_y
-    # a tree buffer left without loads goes
-    if {[llength [$old getITerms]] == 1} {
-      set orphan [[$old getFirstOutput] getInst]
-      odb::dbInst_destroy $orphan
-      odb::dbNet_destroy $old
-    }
+    drop_unloaded_branch $old
   }
   $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
   $buffer setPlacementStatus PLACED
-  puts "early clock: [llength $group] registers on [$buffer getName], fed from [$net getName]"
+  puts "early clock: [llength $group] registers on [$buffer getName]"
+  incr first [llength $group]
 }
 detailed_placement
 

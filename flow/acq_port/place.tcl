@@ -25,8 +25,24 @@ global_placement -timing_driven -density [setting PLACE_DENSITY] \
 release_clock_cells $clock_cells
 save_stage 3_1_global
 
-# scan chains by location
-scan_stitch
+# Scan chains by location. The flops that the tree clocks early end the
+# chains: those behind the early clock gates, then the early registers.
+set block [ord::get_db_block]
+set gated {}
+foreach name [setting CTS_EARLY_GATES] {
+  foreach iterm [[[[$block findInst $name] findITerm GCLK] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend gated [$iterm getInst]
+    }
+  }
+}
+set early {}
+foreach inst [$block getInsts] {
+  if {[regexp [setting CTS_EARLY_REGISTERS] [$inst getName]]} {
+    lappend early $inst
+  }
+}
+scan_stitch [list $gated $early]
 
 # repair and legalisation
 estimate_parasitics -placement

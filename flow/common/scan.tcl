@@ -168,7 +168,21 @@ proc remove_unloaded {net} {
   }
 }
 
-proc scan_stitch {} {
+# Tails, where given, are lists of flops that end their chains in that
+# order, each group as a snake of its own behind the rest of its slice. A
+# level puts there the flops that its tree clocks early, so that no chain
+# link runs from an early flop to a later one.
+proc scan_stitch {{tails {}}} {
+  set ::scan_tail_group {}
+  set index 0
+  foreach group $tails {
+    foreach flop $group {
+      dict set ::scan_tail_group $flop $index
+    }
+    incr index
+  }
+  set ::scan_tail_count $index
+
   set core_names {}
   foreach cell [all_registers -clock [get_clocks [setting SCAN_CORE_CLOCK]]] {
     dict set core_names [get_full_name $cell] 1
@@ -213,7 +227,23 @@ proc scan_slices {flops chains} {
     foreach item [lrange $keyed [expr {$i * $per_slice}] [expr {($i + 1) * $per_slice - 1}]] {
       lappend slice [lindex $item 1]
     }
-    set bands [expr {max(1, [llength $slice] / 40)}]
-    scan_chain [lindex $chains $i] [scan_snake $slice $bands]
+    scan_chain [lindex $chains $i] [scan_tail_order $slice]
   }
+}
+
+proc scan_tail_order {slice} {
+  set parts [lrepeat [expr {$::scan_tail_count + 1}] {}]
+  foreach flop $slice {
+    set part 0
+    if {[dict exists $::scan_tail_group $flop]} {
+      set part [expr {[dict get $::scan_tail_group $flop] + 1}]
+    }
+    lset parts $part [concat [lindex $parts $part] [list $flop]]
+  }
+  set ordered {}
+  foreach part $parts {
+    set bands [expr {max(1, [llength $part] / 40)}]
+    lappend ordered {*}[scan_snake $part $bands]
+  }
+  return $ordered
 }
