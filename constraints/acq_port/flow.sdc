@@ -45,6 +45,14 @@ set_input_delay  {*}$outside -min 0.0 [get_ports scan_en]
 # pins lose the hold check from the core domain under every clock, as in the
 # functional modes. The synchronizers' first stages take D in shift too and
 # keep theirs. Before the scan swap there are no scan flops.
+# The exception lies inside scan_clk in shift. Its ground: with scan_en at 1
+# a scan flop's D is not selected, which the scan-shift mode's case analysis
+# states, and the scan shift simulation (make scan-sim) shows on the placed
+# netlist: every chain shifts its pattern bit for bit while the functional
+# inputs follow noise, and a copy whose one flop takes D in shift fails it
+# (--break capture). Scan capture across these crossings is not timed: test
+# patterns mask the port registers that take core data (integration notes,
+# test mode).
 set shifted [get_pins -quiet -of_objects [all_registers -clock clk_rx_h] -filter "name == SE"]
 if {[llength $shifted] > 0} {
   set_false_path -hold -from [all_registers -clock clk_core] \
