@@ -3,7 +3,7 @@
 # ============================================================================
 
 # arguments as name value pairs
-array set option {blackbox {} macros {} sdc_dirs {} threads 4 vt {RVT LVT} effort medium}
+array set option {blackbox {} macros {} sdc_dirs {} threads 4 vt {RVT LVT} effort medium hierarchy flat}
 array set option $argv
 foreach key {level sdc out files} {
   if {![info exists option($key)]} {
@@ -12,6 +12,9 @@ foreach key {level sdc out files} {
 }
 set level $option(level)
 set out   $option(out)
+if {$option(hierarchy) ni {flat keep across}} {
+  error "synth.tcl: hierarchy is flat, keep or across, not $option(hierarchy)"
+}
 file mkdir $out
 set_thread_count $option(threads)
 
@@ -36,6 +39,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Kept modules are for the count of cells by unit only; the layout takes
+# the flat netlist.
+if {$option(hierarchy) eq "keep"} {
+  set_keep_hierarchy -all
+} elseif {$option(hierarchy) eq "across"} {
+  set_keep_hierarchy -all -across
+}
+
 # sources
 foreach module $option(blackbox) {
   read_rtl -blackbox $module
@@ -58,3 +69,39 @@ report_results > $out/synth.rpt
 report_cell_usage > $out/cells.rpt
 report_checks -path_count 20 > $out/paths.rpt
 write_netlist $out/synth.v
+
+# ----------------------------------------------------------------------------
+# Cells by unit
+# ----------------------------------------------------------------------------
+# Library cells with their area and kind, the totals of the flat view, and
+# the netlist as JSON, from which the cells of each instance are summed.
+if {$option(hierarchy) ne "flat"} {
+  set registers {}
+  foreach cell [all_registers -cells -edge_triggered] {
+    dict set registers [get_property $cell ref_name] 1
+  }
+
+  set kinds [open $out/cell_kinds.txt w]
+  foreach lib_cell [get_lib_cells *] {
+    set name [get_name $lib_cell]
+    set kind [expr {[dict exists $registers $name] ? "flop" : "logic"}]
+    puts $kinds [format "%-32s %10.5f  %s" $name [get_property $lib_cell area] $kind]
+  }
+  close $kinds
+
+  set cells 0
+  set area 0.0
+  set flops 0
+  foreach cell [get_cells -hierarchical *] {
+    incr cells
+    set area [expr {$area + [get_property $cell area]}]
+    if {[dict exists $registers [get_property $cell ref_name]]} {
+      incr flops
+    }
+  }
+  set totals [open $out/units_total.txt w]
+  puts $totals [format "cells %d\narea %.3f\nflops %d" $cells $area $flops]
+  close $totals
+
+  write_json $out/units.json
+}
