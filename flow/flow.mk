@@ -7,7 +7,7 @@
 
 FLOW_LEVELS       := acq_port
 FLOW_STEPS        := synth floorplan pdn pins scan place abstract placed-checks netlist check image equiv \
-                     cts groute route final gds views routed-equiv
+                     cts groute route final gds views routed-equiv synth-units units-refuse units-doc
 FLOW_LEVEL_MAKE   = $(MAKE) --no-print-directory -f flow/common/level.mk
 
 $(foreach step,$(FLOW_STEPS),$(foreach level,$(FLOW_LEVELS),$(eval \

@@ -103,15 +103,66 @@ $(SETTINGS)/%.txt: FORCE
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+SYNTH_LEVEL       = $(SYNTH) level $(LEVEL) sdc $(SDC_FILE) out $(1) vt "$(SYNTH_VT)" \
+                    blackbox "$(SYNTH_BLACKBOXES)" macros "$(SYNTH_MACRO_LIBS)" sdc_dirs "$(SYNTH_SDC_DIRS)" \
+                    effort $(SYNTH_EFFORT) $(2) \
+                    files "$(RTL_FILES)"
+
 $(NETLIST): $(SETTINGS)/synth.txt
 	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
-	$(SYNTH) level $(LEVEL) sdc $(SDC_FILE) out $(SYNTH_DIR) vt "$(SYNTH_VT)" \
-	  blackbox "$(SYNTH_BLACKBOXES)" macros "$(SYNTH_MACRO_LIBS)" sdc_dirs "$(SYNTH_SDC_DIRS)" \
-	  effort $(SYNTH_EFFORT) \
-	  files "$(RTL_FILES)" \
+	$(call SYNTH_LEVEL,$(SYNTH_DIR)) \
 	  > $(LOG_DIR)/1_synth.log 2>&1 || { tail -30 $(LOG_DIR)/1_synth.log; exit 1; }
 	@grep -oE '_ASAP7_75t_(R|L|SL) ' $@ | sort | uniq -c > $(SYNTH_DIR)/vt.rpt
 	@grep -E 'FLOW-04[0-2]' $(LOG_DIR)/1_synth.log | tail -3
+
+# ----------------------------------------------------------------------------
+# Cells by unit, from a synthesis with the hierarchy kept
+# ----------------------------------------------------------------------------
+# Kept borders stop optimization, so the total lies a little above that of
+# the flat netlist, which alone goes to layout.
+UNITS_HIERARCHY   ?= keep
+UNITS_DIR         := $(RESULTS_DIR)/1_synth_units
+UNITS_REPORT      := $(UNITS_DIR)/units.rpt
+UNITS_DOC         := $(ROOT)/doc/reports/$(LEVEL)_units.rst
+UNITS             := python3 $(ROOT)/scripts/unit_counts.py
+UNITS_OWN         := $(ROOT)/scripts/own_check.sh
+UNITS_SOURCES     := $(SYNTH_RTL_DIRS) $(patsubst $(ROOT)/%,%,$(filter $(ROOT)/%,$(SYNTH_SDC_DIRS)))
+STEP_VARS_units   := $(STEP_VARS_synth) UNITS_HIERARCHY
+STEP_FILES_units   = $(STEP_FILES_synth)
+
+.PHONY: synth-units units-refuse units-doc
+synth-units: $(UNITS_REPORT)
+	@$(UNITS_OWN) units_sum_$(LEVEL) $(UNITS) check $<
+
+$(UNITS_DIR)/units.json: $(SETTINGS)/units.txt
+	@mkdir -p $(UNITS_DIR) $(LOG_DIR)
+	$(call SYNTH_LEVEL,$(UNITS_DIR),hierarchy $(UNITS_HIERARCHY)) \
+	  > $(LOG_DIR)/1_synth_units.log 2>&1 || { tail -30 $(LOG_DIR)/1_synth_units.log; exit 1; }
+
+$(UNITS_REPORT): $(UNITS_DIR)/units.json $(ROOT)/scripts/unit_counts.py
+	commit=$$(git log -1 --format=%h -- $(UNITS_SOURCES)); \
+	git diff --quiet HEAD -- $(UNITS_SOURCES) || commit="$$commit with local changes"; \
+	$(UNITS) tally --netlist $< --kinds $(UNITS_DIR)/cell_kinds.txt --totals $(UNITS_DIR)/units_total.txt \
+	  --top $(DESIGN_NAME) --note "run hierarchy $(UNITS_HIERARCHY), effort $(SYNTH_EFFORT), sources at commit $$commit" \
+	  > $@.new && mv $@.new $@
+	@cat $@
+
+# A damaged copy of the report must fail for the fault it was given.
+UNITS_REFUSE_DIR  := $(UNITS_DIR)/refuse
+units_refused      = bash -c '! $(UNITS) check $(1) > $(1).log && grep -q "^RESULT units FAIL .*$(2)" $(1).log'
+
+units-refuse: $(UNITS_REPORT)
+	@mkdir -p $(UNITS_REFUSE_DIR)
+	@rm -f $(UNITS_REFUSE_DIR)/missing.rpt
+	@$(UNITS_OWN) units_missing_refuses $(call units_refused,$(UNITS_REFUSE_DIR)/missing.rpt,missing)
+	@sed '$$i u_extra 12 cells' $< > $(UNITS_REFUSE_DIR)/unparsed.rpt
+	@$(UNITS_OWN) units_unparsed_refuses $(call units_refused,$(UNITS_REFUSE_DIR)/unparsed.rpt,unparsed line)
+	@awk '!done && /^u_/ { sub(/ [0-9]+ /, sprintf(" %d ", $$3 - 1)); done = 1 } { print }' $< \
+	  > $(UNITS_REFUSE_DIR)/short.rpt
+	@$(UNITS_OWN) units_sum_refuses $(call units_refused,$(UNITS_REFUSE_DIR)/short.rpt,cells sum to)
+
+units-doc: synth-units
+	$(UNITS) rst $(UNITS_REPORT) --target "make units-doc-$(LEVEL)" --out $(UNITS_DOC)
 
 # ----------------------------------------------------------------------------
 # Layout steps, each from the database of the one before
