@@ -132,11 +132,12 @@ flat-timing: $(FLAT_INPUTS)
 	exit $$status
 
 # The refusals pass only where the session fails on the one check that
-# each judges: one partition's SPEF left out, and a 1 ps limit on the
-# skew of clk_core.
+# each judges: one partition's SPEF left out, a 1 ps limit on the skew of
+# clk_core, and a 1 ps limit on the port domains' skew.
 FLAT_REFUSE_DIR     := $(FLAT_DIR)/refuse
 FLAT_REFUSE_SPEF    := FLAT_CHECKS=annotation FLAT_SKIP_SPEF=u_port3
 FLAT_REFUSE_SKEW    := FLAT_CHECKS=clk_core FLAT_CORE_SKEW_LIMIT=1
+FLAT_REFUSE_PORTS   := FLAT_CHECKS=port_clocks FLAT_PORT_SKEW_LIMIT=1
 
 flat-timing-refuses: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_REFUSE_DIR)
@@ -145,6 +146,8 @@ flat-timing-refuses: $(FLAT_INPUTS)
 	  > $(FLAT_REFUSE_DIR)/spef.log 2>&1 && grep -qx "result failed annotation" $(FLAT_REFUSE_DIR)/spef.rpt'
 	$(OWN) flat_timing_refuses_skew bash -c '! $(call flat_session,high_rate,ss,$(FLAT_REFUSE_DIR)/skew.rpt,$(FLAT_REFUSE_SKEW)) \
 	  > $(FLAT_REFUSE_DIR)/skew.log 2>&1 && grep -qx "result failed clk_core" $(FLAT_REFUSE_DIR)/skew.rpt'
+	$(OWN) flat_timing_refuses_ports bash -c '! $(call flat_session,high_rate,ss,$(FLAT_REFUSE_DIR)/ports.rpt,$(FLAT_REFUSE_PORTS)) \
+	  > $(FLAT_REFUSE_DIR)/ports.log 2>&1 && grep -q "^result failed .*port_clocks" $(FLAT_REFUSE_DIR)/ports.rpt'
 
 # the summary of the last flat-timing run, committed in doc/reports
 .PHONY: flat-doc

@@ -384,8 +384,10 @@ proc time_mode {} {
     out "not measured: no rate clock reaches a register in $mode"
     result port none
   } else {
-    # The rate mux's select registers hang on the rate pins ahead of the
-    # tree; the skew without them is given beside the judged figure.
+    # The rate mux's select registers run on the rate clock ahead of the
+    # mux, a domain of their own, while the port domain is the mux output.
+    # Each is held to the port skew limit, and the spread across both is
+    # given for information.
     set early [setting FLAT_EARLY_REGISTERS]
     foreach port $ports {
       if {![regexp {([0-9]+)$} $port -> n]} {
@@ -394,6 +396,7 @@ proc time_mode {} {
       set clock p${n}_clk_rx_$rate
       set arrivals {}
       set later {}
+      set select {}
       set named {}
       set missed 0
       foreach pin [register_pins $clock] {
@@ -408,7 +411,9 @@ proc time_mode {} {
         }
         lappend arrivals $arrival
         lappend named [list [lindex $arrival 1] $name]
-        if {![regexp $early [string range $name [string length $port/] end]]} {
+        if {[regexp $early [string range $name [string length $port/] end]]} {
+          lappend select $arrival
+        } else {
           lappend later $arrival
         }
       }
@@ -418,15 +423,23 @@ proc time_mode {} {
         fail_check port_clocks
         continue
       }
-      lassign [spread $arrivals] insertion skew number
-      set rest [expr {[llength $later] ? [lindex [spread $later] 1] : 0.0}]
-      set ok [expr {$missed == 0 && $insertion <= $limit_insertion && $skew <= $limit_port_skew}]
-      out [format "%-13s %6d pins  insertion %7.1f (limit %s)  skew %6.1f (limit %s)  %s, skew %.1f without %s" \
-        $clock $number $insertion $limit_insertion $skew $limit_port_skew [verdict $ok] $rest $early]
+      lassign [spread $arrivals] insertion across number
+      if {[llength $later] == 0 || [llength $select] == 0} {
+        out "$clock: no registers behind the mux or no select registers in $port"
+        result port $n $rate none fail
+        fail_check port_clocks
+        continue
+      }
+      set skew [lindex [spread $later] 1]
+      set select_skew [lindex [spread $select] 1]
+      set ok [expr {$missed == 0 && $insertion <= $limit_insertion && $skew <= $limit_port_skew
+                    && $select_skew <= $limit_port_skew}]
+      out [format "%-13s %6d pins  insertion %7.1f (limit %s)  skew %6.1f behind the mux, %.1f of %d select registers (limit %s)  %s, %.1f across both" \
+        $clock $number $insertion $limit_insertion $skew $select_skew [llength $select] $limit_port_skew [verdict $ok] $across]
       foreach row [lrange [lsort -real -index 0 $named] 0 2] {
         out [format "  early %7.1f  %s" {*}$row]
       }
-      result port $n $rate [format %.1f $insertion] [format %.1f $skew] $number [format %.1f $rest] [verdict $ok]
+      result port $n $rate [format %.1f $insertion] [format %.1f $skew] $number [format %.1f $select_skew] [verdict $ok]
       if {!$ok} {
         fail_check port_clocks
       }
@@ -650,12 +663,13 @@ proc summary {} {
   puts $out ""
   puts $out "Each port's rate clock is measured from its own top pin at the registers"
   puts $out "of its partition, in the functional modes. The following table gives"
-  puts $out "insertion and skew in ps. The skew is judged with every register; the"
-  puts $out "figure without the rate mux's select registers is given beside it."
+  puts $out "insertion and skew in ps. The port domain is the rate mux's output, and"
+  puts $out "the mux's select registers, which run on the rate clock ahead of it, are"
+  puts $out "judged as a domain of their own."
   puts $out ""
   set rule "=========== ====== ==== ==== ========= ======== ========== ====== ======"
   puts $out $rule
-  puts $out [format "%-11s %-6s %-4s %-4s %-9s %-8s %-10s %-6s %-6s" Mode Corner Port Rate Insertion Skew "Skew, rest" Pins Result]
+  puts $out [format "%-11s %-6s %-4s %-4s %-9s %-8s %-10s %-6s %-6s" Mode Corner Port Rate Insertion Skew "Select" Pins Result]
   puts $out $rule
   foreach mode [setting FLAT_MODES] {
     foreach corner [setting FLAT_CORNERS] {

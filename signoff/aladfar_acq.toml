@@ -51,10 +51,9 @@ name       = ["p*_rx_sym*", "p*_rx_valid", "p*_rx_sob*", "s_axis_tdata*", "s_axi
 modes      = ["scan_shift"]
 input_pct  = [50, 80]
 
-[[timing.port]]
-name       = ["p*_seed*", "s_axis_tready", "m_axis_tdata*", "m_axis_tvalid"]
-modes      = ["scan_shift"]
-output_pct = [0, 40]
+# The functional outputs in scan shift count from the scan_clk pin (scan
+# shift mode's constraints), which no budget entry here can state; their
+# shares are those of the chain outputs.
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -55,8 +55,11 @@ set functional_inputs [get_ports {p*_rx_sym[*] p*_rx_valid p*_rx_sob p*_rx_sob_l
 set_input_delay  {*}$outside -max [expr {0.80 * $scan_period}] $functional_inputs
 set_input_delay  {*}$outside -min [expr {0.50 * $scan_period}] $functional_inputs
 
-# The chip reads no functional output in test mode; they keep the chain
-# outputs' shares.
+# The chip reads no functional output in test mode. They keep the chain
+# outputs' shares, counted from the scan_clk pin, where the chip's own scan
+# clock edge is: the mean register arrival of the top alone and that of the
+# flat design differ (the flat mean lies inside the partitions), and the pin
+# is the one reference that both timings share.
 set functional_outputs [get_ports {p*_seed[*] p*_seed_valid s_axis_tready m_axis_tdata[*] m_axis_tvalid}]
-set_output_delay {*}$outside -max [expr {0.40 * $scan_period}] $functional_outputs
-set_output_delay {*}$outside -min 0.0 $functional_outputs
+set_output_delay -clock scan_clk -max [expr {0.40 * $scan_period}] $functional_outputs
+set_output_delay -clock scan_clk -min 0.0 $functional_outputs
