@@ -36,7 +36,7 @@ LAYOUT_KEYS        := slvt_share utilization channel_width north_pin_order m7_re
         $(addprefix clock-check-,$(REPORT_LEVELS)) $(addprefix layout-check-,$(LAYOUT_KEYS))
 
 # Every check has a target of its own, so that make -k judges them all.
-reports: report-clocks report-layout reports-refuse
+reports: report-clocks report-layout reports-refuse cell-classes
 
 # ----------------------------------------------------------------------------
 # Views of each level and corner
@@ -234,3 +234,26 @@ refuse-m7: | $(REFUSE_DIR)/logs
 	  --out $(REFUSE_DIR)/m7.rpt > $(REFUSE_DIR)/logs/m7.log 2>&1
 	rm -f $(M7_WIRE_DEF)
 	$(REPORT_OWN) m7_reservation_refuses $(call refused,$(REFUSE_DIR)/m7.rpt,m7_reservation)
+
+# ----------------------------------------------------------------------------
+# Placed cells by class
+# ----------------------------------------------------------------------------
+CELLS_DIR          := $(REPORTS_DIR)/cells
+NETLIST_acq_port    := $(REPORT_PORT)/1_synth/synth.v
+NETLIST_aladfar_acq := $(REPORT_TOP)/synth/synth.v
+cells_env          = CELLS_DB=$(DB_$(1)) CELLS_LIBS="$(strip $(LIBS_$(1)_SS))" CELLS_NETLIST=$(2) CELLS_OUT=$(3)
+
+.PHONY: cell-classes cell-classes-refuses
+cell-classes: $(addprefix cell-classes-,$(REPORT_LEVELS)) cell-classes-refuses
+
+$(addprefix cell-classes-,$(REPORT_LEVELS)): cell-classes-%:
+	@mkdir -p $(CELLS_DIR)
+	$(REPORT_OWN) cell_classes_$* bash -c '$(call cells_env,$*,$(NETLIST_$*),$(CELLS_DIR)/$*.rpt) \
+	  $(PNR) scripts/cell_classes.tcl > $(CELLS_DIR)/$*.log 2>&1 && cat $(CELLS_DIR)/$*.rpt'
+
+# A synthesized netlist cut short leaves cells that fit no class.
+cell-classes-refuses:
+	@mkdir -p $(CELLS_DIR)/refuse
+	head -n 100000 $(NETLIST_acq_port) > $(CELLS_DIR)/refuse/short.v
+	$(REPORT_OWN) cell_classes_refuses bash -c '! $(call cells_env,acq_port,$(CELLS_DIR)/refuse/short.v,$(CELLS_DIR)/refuse/short.rpt) \
+	  $(PNR) scripts/cell_classes.tcl > $(CELLS_DIR)/refuse/short.log 2>&1 && grep -q "fits no class" $(CELLS_DIR)/refuse/short.log'
