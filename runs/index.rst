@@ -45,6 +45,9 @@ P10   acq_port     68d63cf   routed       -4.3      -0.03        +9.8    0      
 T14   aladfar_acq  48fe8e5   routed       +23.0     0            +7.3             0
 P11   acq_port     ac13f0d   routed       +6.0      0            +9.8    0        0
 T15   aladfar_acq  ac13f0d   routed       +11.5     0            +9.7             0
+P8    acq_port     3dc9364   routed       +2.4      0            +10.5   0        0           6,802
+P12   acq_port     610b694   routed       +8.8      0            +8.5    0        0           6,857
+T16   aladfar_acq  610b694   routed       +30.4     0            +7.0             0           4,716
 ===== ============ ========= ============ ========= ============ ======= ======== =========== ==========
 
 T11 to T13 are recorded in ``T11_T13_top_grid_and_cells.rst``. The commit
@@ -70,12 +73,18 @@ Q3    aladfar_acq  62deeed   ``--only mutants``                          27 of 3
 Q4    acq_port     68d63cf   ``--only slack,electrical`` on P10          slack -1.4 ps      ``P9_P10_filter_fix.rst``
 Q5    acq_port     ac13f0d   ``--only slack,electrical,clocks`` on P11   slack PASS         ``signoff_excerpts.rst``
 Q6    aladfar_acq  4e11b12   ``--only slack,electrical`` on T15          PASS               ``signoff_excerpts.rst``
+Q7    acq_port     d1812f9   ``--only slack,electrical,clocks`` on P12   slack PASS         ``P12_T16_port_clock_rebuild.rst``
+Q8    aladfar_acq  706c2f2   ``--only slack,electrical`` on T16          PASS               ``P12_T16_port_clock_rebuild.rst``
 R1    both         cd29eca   ``make reports``                           port skew missed   ``doc/reports``
 F1    both         8e0b6c8   ``make flat``                              two listed misses  ``doc/reports``
+R2    both         706c2f2   ``make reports``                           PASS               ``P12_T16_port_clock_rebuild.rst``
+F2    both         706c2f2   ``make flat FLAT_SOURCE=flow``             PASS               ``P12_T16_port_clock_rebuild.rst``
 ===== ============ ========= ========================================== ================== ==========================
 
 R1 reads the flow's routed databases of P7 and T10, F1 the sign-off
-netlists and parasitics of S1 and S2.
+netlists and parasitics of S1 and S2. R2 and F2 read the flow's routed
+databases of P12 and T16. P8 was built on the RTL ahead of the filter fix,
+on a branch whose commit is kept; P12 is the same tree on the current RTL.
 
 2 Records
 =========
@@ -93,4 +102,7 @@ netlists and parasitics of S1 and S2.
 - ``P6_T7_test_mux.rst``: scan_clk leaked through the mapped test muxes.
 - ``P7_T10_second_pass.rst``: the partition's tree and north budgets, the top's
   scan chains, M7 share, SRAM clock buffers and port buffers.
+- ``P8_port_clock_skew.rst``: the partition's port clock within 80 ps.
+- ``P12_T16_port_clock_rebuild.rst``: the port-clock fix on the current filter,
+  shift outputs from the scan_clk pin, flat port skew by domain.
 - ``signoff_excerpts.rst``: verdict lines of the sign-off runs.
