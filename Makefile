@@ -71,6 +71,8 @@ bench-4state:
 # The rate-change run with a pulse check bound into every rate mux
 rate-change:
 	$(OWN) rate_change_pulses bash tests/rate_change/run.sh
+	$(OWN) rate_change_refuses bash -c '! bash tests/rate_change/run.sh --break > build/rate_change_refuse.log 2>&1 \
+	  && grep -q "MUX PULSE FAIL" build/rate_change_refuse.log'
 
 # ----------------------------------------------------------------------------
 # Sign-off of the function (RTL and testbench)

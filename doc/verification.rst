@@ -362,3 +362,52 @@ checks are not exercised.
 
 A copy of the status queue without the reset of its count must fail, and
 does, because ``m_axis_tvalid`` stays unknown in every sample.
+
+6.3 Rate changes at the rate muxes
+----------------------------------
+
+``make rate-change`` builds the top-level testbench's ``rate_change`` run
+with a pulse checker bound into every glitch-free rate mux
+(``tests/rate_change/mux_pulse_check.sv``). The sign-off's bench may not
+look inside the design, so this run is kept apart from it.
+
+The run gives each port four bursts at the shortest grant, alternating
+between the rates from one burst to the next. Even ports start at high
+rate and odd ports at low rate, so at every moment half the ports run at
+each rate while the others switch, and the port starts are staggered by
+7 time units. After an idle period every port gets one more descriptor at
+the other rate, all at once at the minimum lead, so all eight muxes switch
+together. The inflation-gap bursts that follow run ports 2 and 5 at low
+rate. Both line clocks of a port run throughout, from random phases.
+
+The checker watches the mux's output pin. From the first known edge on, it
+measures the time between successive edges and keeps the shortest high and
+the shortest low phase. At the end of the run each mux prints its figures,
+and the run fails if any phase is below 470 ps, if fewer than eight muxes
+report, or if the testbench's own checks fail (every seed against the
+model). The following table gives the figures of the run at commit
+``706c2f2`` (RTL, ``+period_ns=0.9412``).
+
+============ ======== ================= ================
+Port         Edges    Shortest high     Shortest low
+============ ======== ================= ================
+0            54,523   471.0 ps          471.0 ps
+1            54,977   471.0 ps          471.0 ps
+2            34,623   471.0 ps          471.0 ps
+3            54,893   471.0 ps          471.0 ps
+4            54,911   471.0 ps          471.0 ps
+5            34,993   471.0 ps          471.0 ps
+6            55,160   471.0 ps          471.0 ps
+7            54,877   471.0 ps          471.0 ps
+============ ======== ================= ================
+
+The shortest phase is half the high-rate period, rounded to the
+testbench's 1 ps step, so no switch shortened a phase. The run compared
+112 seeds with the model, and all matched, with 123 reports and no loss.
+The run is an RTL run with zero-delay gates, so it shows the mux's
+sequence and not the glitch margin of the AO22 output gate, which the
+sign-off's timing of the mux enables covers.
+
+A copy of the mux whose output gate takes the raw select in place of the
+synchronized enables must fail, and does (``make rate-change``, check
+``rate_change_refuses``): every port shows a phase under 470 ps.

@@ -79,11 +79,12 @@ R1    both         cd29eca   ``make reports``                           port ske
 F1    both         8e0b6c8   ``make flat``                              two listed misses  ``doc/reports``
 R2    both         706c2f2   ``make reports``                           PASS               ``P12_T16_port_clock_rebuild.rst``
 F2    both         706c2f2   ``make flat FLAT_SOURCE=flow``             PASS               ``P12_T16_port_clock_rebuild.rst``
+R3    both         865087f   ``make cell-classes``                      PASS               design specification, 8.5
 ===== ============ ========= ========================================== ================== ==========================
 
 R1 reads the flow's routed databases of P7 and T10, F1 the sign-off
 netlists and parasitics of S1 and S2. R2 and F2 read the flow's routed
-databases of P12 and T16. P8 was built on the RTL ahead of the filter fix,
+databases of P12 and T16, and R3 counts their cells by class. P8 was built on the RTL ahead of the filter fix,
 on a branch whose commit is kept; P12 is the same tree on the current RTL.
 
 2 Records

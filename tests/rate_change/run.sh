@@ -9,8 +9,23 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 work=build/rate_change
-mkdir -p $work
 files=$(python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+
+# With --break the rate mux's output gate takes the raw select in place of
+# its synchronized enables, and the run must then see a short phase.
+if [ "${1:-}" = "--break" ]; then
+  shift
+  work=build/rate_change_broken
+  mkdir -p $work
+  sed -e 's/\.A2 (active0)/.A2 (~select)/' -e 's/\.B2 (active1)/.B2 (select)/' \
+    rtl/common/clk_gfmux.sv > $work/clk_gfmux.sv
+  if cmp -s rtl/common/clk_gfmux.sv $work/clk_gfmux.sv; then
+    echo "RATE CHANGE ERROR: the broken mux equals the design's"
+    exit 2
+  fi
+  files=$(echo "$files" | sed "s#rtl/common/clk_gfmux.sv#$work/clk_gfmux.sv#")
+fi
+mkdir -p $work
 verilator --binary --timing -Wno-fatal -j 4 --top-module aladfar_acq_tb --timescale 1ps/1ps \
   -Mdir $work/obj tb/aladfar_acq_tb.sv $files tb/models/*.sv tests/rate_change/mux_pulse_check.sv \
   > $work/build.log 2>&1 || { tail -20 $work/build.log; exit 1; }
