@@ -405,8 +405,8 @@ The shortest phase is half the high-rate period, rounded to the
 testbench's 1 ps step, so no switch shortened a phase. The run compared
 112 seeds with the model, and all matched, with 123 reports and no loss.
 The run is an RTL run with zero-delay gates, so it shows the mux's
-sequence and not the glitch margin of the AO22 output gate, which the
-sign-off's timing of the mux enables covers.
+sequence of enables and not the delays of the AO22 output gate in the
+layout.
 
 A copy of the mux whose output gate takes the raw select in place of the
 synchronized enables must fail, and does (``make rate-change``, check
