@@ -51,9 +51,12 @@ name       = ["p*_rx_sym*", "p*_rx_valid", "p*_rx_sob*", "s_axis_tdata*", "s_axi
 modes      = ["scan_shift"]
 input_pct  = [50, 80]
 
-# The functional outputs in scan shift count from the scan_clk pin (scan
-# shift mode's constraints), which no budget entry here can state; their
-# shares are those of the chain outputs.
+# The functional outputs in scan shift keep the chain outputs' shares; the
+# mode's constraints count them from the scan_clk pin.
+[[timing.port]]
+name       = ["p*_seed*", "s_axis_tready", "m_axis_tdata*", "m_axis_tvalid"]
+modes      = ["scan_shift"]
+output_pct = [0, 40]
 
 # ----------------------------------------------------------------------------
 # Macros
