@@ -18,23 +18,24 @@ four SRAMs, starts each burst's filter from that ONU's last result, writes
 the new result back and reports the outcome to the MAC.
 
 The block is built in ASAP7 at 1.0625 GHz as two hardened levels. The levels
-and instances are given in the following table. Their names are used as
-written by the constraints, the layout scripts and the sign-off
+and instances are given in the following table, with the placed cells of
+the routed layouts of runs P12 (partition) and T16 (top). Their names are
+used as written by the constraints, the layout scripts and the sign-off
 configuration.
 
 ============== ===================== ===================== =============== ===============
-Level          Module                Instances             Cells (est.)    Sign-off name
+Level          Module                Instances             Placed cells    Sign-off name
 ============== ===================== ===================== =============== ===============
-top            ``aladfar_acq``       1                     16,000 own      ``aladfar_acq``
-port partition ``acq_port``          ``u_port0`` to        24,000 each     ``acq_port``
+top            ``aladfar_acq``       1                     33,280 own      ``aladfar_acq``
+port partition ``acq_port``          ``u_port0`` to        46,190 each     ``acq_port``
                                      ``u_port7``
 state SRAM     ``fakeram_256x128``   ``u_sram0`` to        macro
                in ``state_ram``      ``u_sram3``
 ============== ===================== ===================== =============== ===============
 
-The whole block is about 208,000 placed cells and four macros. The cell
-counts are the planned figures. The counts of each synthesis are in the
-README.
+The whole block places 8 x 46,190 + 33,280 = 402,800 cells and four SRAM
+macros. Fill, taps and end caps are not counted. The cells of each level are
+given by class in section 8.5.
 
 SRAM ``k`` holds the ONUs of ports ``2k`` and ``2k+1``, 128 of each. The
 word format and the address are given in section 7.2 of the *Aladfar-ACQ
@@ -71,6 +72,9 @@ reset synchronizers are instantiated only through the wrappers
 ``clk_gfmux``, ``clk_mux2``, ``clk_gate``, ``sync_2ff`` and ``reset_sync``.
 Every clock gate is an ASAP7 ICG with its test enable on
 ``scan_en | test_mode``.
+
+The clock trees as built and their routed figures are given in section
+8.9.
 
 2.2 Resets
 ----------
@@ -256,8 +260,8 @@ Signal           Dir   Width  Meaning
 ``seed_out`` drives the registered ``seed`` and a one-cycle ``seed_valid``.
 Its register is the partition's output register. With ``sym_count`` never
 holding it back, the filter takes at most 778 cycles from ``start`` to
-``post_done``. ``N_MUL`` is a parameter of ``ekf_core`` with a default of 6,
-7 or 8, and ``acq_port`` does not override it.
+``post_done``. ``N_MUL`` is 7 (section 8.2). It is a constant of the
+generated package ``ekf_ucode_pkg`` that ``ekf_core`` imports.
 
 4.5 Crossings
 -------------
@@ -368,30 +372,35 @@ reference model implements bit for bit.
 7 Floorplan
 ===========
 
-The outline is 4:1 and lies under the chip's front-end row. The regions and
-their first sizes are given in the following table. The sizes will be set
-again from the partition's cell area at the first synthesis.
+The outline is 4:1 and lies under the chip's front-end row. The regions of
+the routed top of run T16 are given in the following table. Positions are
+the lower left corners, measured from the die's lower left corner, and the
+sizes are derived in sections 8.4 to 8.6.
 
-============== ================================ ======================================================
-Region         First size (um)                  Contents
-============== ================================ ======================================================
-die            630 x 157
-north band     8 partitions of 60 x 100,        port N under its north pins, west to east
-               channels of 6
-west end       48 wide, full height             SRAM 0 at the die edge (MY) and SRAM 1 (R0), pins
-                                                facing a shared 12 um channel with both ``ram_port``
-east end       48 wide, full height             SRAM 3 at the die edge (R0) and SRAM 2 (MY), facing
-                                                a shared channel in the same way
-spine          52 high, full length             ``state_engine`` and ``desc_queue`` at the centre,
-                                                ``axis_rx`` and ``status_tx`` at the west,
-                                                spine stages, seed routes to the south edge
-============== ================================ ======================================================
+=============== ================================ ================= ============================================
+Region          Size (um)                        Position (um)     Contents
+=============== ================================ ================= ============================================
+die             766.854 x 192.240                0, 0
+spine           764.262 x 52.920                 1.296, 1.080      ``state_engine`` and ``desc_queue`` at the
+                                                                   centre, ``axis_rx`` and ``status_tx`` at the
+                                                                   west, spine stages, seed routes to the south
+                                                                   edge
+partition row   8 partitions of 77.004 x 132.840 53.136, 54.000    port N under its north pins, west to east,
+                at a step of 83.376                                with channels of 6.372
+west end        45.394 x 84.000                  1.296, 54.000     SRAM 0 at the die edge (MY) and SRAM 1 (R0),
+                                                                   pins facing an 11.954 um channel with both
+                                                                   ``ram_port``
+east end        45.414 x 84.000                  720.144, 54.000   SRAM 3 at the die edge (R0) and SRAM 2 (MY),
+                                                                   facing an 11.974 um channel in the same way
+north band      764.262 x 3.240                  1.296, 186.840    buffers of the north ports, 12 rows
+pin strip       766.854 x 2.160                  0, 190.080        north pins, 8 rows without cells
+=============== ================================ ================= ============================================
 
 Every switching port of the top has a buffer. The north ports' buffers
 stand in a band of twelve cell rows between the partitions and the north
 pins, which holds nothing else, and the others stand in the spine.
 
-The SRAMs stand above the spine in the end bands. The macro blocks M1 to M4
+The SRAMs stand on the spine in the end bands. The macro blocks M1 to M4
 only, so its buses leave the channel over the macros on M5 to M7. Inside a
 partition the boundary register lies along the north edge, the filter in
 the middle, and the seed register and the mailboxes along the south edge.
@@ -442,13 +451,14 @@ through the four pivots needs a reciprocal, a product and a sum for each
 pivot, which is at least 4 x (3 + 2 + 1) = 24 cycles. ``G`` and ``C`` must
 be complete before the first pivot, and ``x`` and ``P`` can only be updated
 after the last. The multiplier work of an update is about 240 products,
-which takes 40, 35 or 30 issue cycles at 6, 7 or 8 multipliers. Because much
-of that work cannot overlap the pivots, 8 multipliers are expected.
+which takes 40, 35 or 30 issue cycles at 6, 7 or 8 multipliers, and much of
+that work cannot overlap the pivots.
 
 ``N_MUL`` is the smallest of 6, 7 and 8 for which the cycle-level schedule in
 the filter model fits 48 cycles with every operand ready at issue. The
-expected value is 8. The value chosen by the schedule check and the
-partition's cell count at that value are in the README.
+schedule check (``python3 -m model.schedule --check``) chose 7, which fits
+the update in a slot of 46 cycles with 132 registers. Six multipliers would
+need 51 cycles, and eight give no shorter slot than seven.
 
 8.3 Frequency range
 -------------------
@@ -469,80 +479,130 @@ each pin takes two M5 tracks.
 
     585 x 2 x 0.048 um = 56.16 um
 
-A partition is therefore at least 56.2 um wide, and 60 um leaves 80 of its
-1,250 M5 tracks spare. The stock M5 strap pattern would block about 250 of
-those tracks, so the partition straps are spaced to keep the north tracks
-free, or the pins alternate between M3 (pitch 0.036 um) and M5.
+A partition is therefore at least 56.2 um wide. Every north pin is on M5,
+and the pins keep to the tracks between the partition's M5 supply straps.
+A strap pair (VDD and VSS, 0.312 um with a clearance of 0.06 um on each
+side) closes 9 tracks, and the pairs stand every 5.4 um. The data pins, the
+two clock pins and four free slots on each side of the clocks need 597
+slots of two tracks, which fit from a width of 63.4 um.
+
+The partition is 77.004 um wide (1,418 sites of 0.054 um and a margin of
+0.216 um on each side). The width was raised above what the pins need so
+that the top comes out close to 4:1 with the partition height that the
+cell area sets (runs P2 and P4). At that width the north edge holds 14 strap
+pairs and 732 pin slots, so 135 slots are spare.
 
 8.5 Partition height and cell count
 -----------------------------------
 
-The first plan assumed about 24,000 cells for the partition. Synthesis of
-the frozen RTL at ``N_MUL`` 7 gave 39,028 cells (5,400 um^2 of cell area).
-The filter's datapath, whose seven multipliers, five adders and 132
-registers of 18 bits with their operand multiplexers were planned at about
-half their size, and the scan twins of its 6,405 flops make the difference.
-After the filter fix of design review case C7, synthesis at high effort
-gives 38,206 cells (5,341 um^2). The height follows from the cell area,
-scan twins included, at 58% utilization, within the outline goal of
-10,420 um^2 set at the RTL freeze:
+The partition's height follows from its cell area, scan twins included, at
+58% utilization. Synthesis in run P12, on the RTL after the filter fix of
+design review case C7, gives 38,206 cells of 5,340.9 um^2, of which 6,404
+are flops. The scan swap adds 463.4 um^2. The core is 76.572 um wide.
 
-    (5,341 + 463) um^2 / 0.58 = 10,007 um^2 of core, 76.6 um wide
-    = 486 rows, a die of 77.0 x 132.8 um (10,229 um^2) at 57.8%
+    (5,340.9 + 463.4) um^2 / 0.58 = 10,007 um^2 of core
+    10,007 um^2 / 76.572 um = 130.7 um = 485 rows, raised to an even 486
+    486 x 0.27 um + 6 margin rows of 0.27 um = 132.840 um
 
-The placed cells of both levels are given by class in the following table,
-from the routed databases built at commit 48fe8e5 (partition run P10, top
-run T14). Fill, taps and end caps are counted apart.
+The die is then 77.004 x 132.840 um (10,229 um^2) at 57.8%, within the
+outline goal of 10,420 um^2 set at the RTL freeze.
 
-================================ ============ ============
-Class                            acq_port     aladfar_acq
-================================ ============ ============
-logic from synthesis             28,084       13,260
-flops (scan)                     6,405        5,905
-logic restructured by repair     3,331        379
-setup repair buffers             4,747        5,345
-hold buffers                     4,442        1,852
-slew and load repair buffers     12           721
-port buffers                     817          5,832
-clock tree buffers               304          295
-total placed                     48,142       33,589
-fill, taps and end caps          113,415      1,348,771
-================================ ============ ============
+The plan assumed about 24,000 cells a partition. The difference lies in the
+filter core, whose multipliers, adders and register file were planned at
+about half their size. The count by unit is given in section 1 of
+*acq_port cells by unit*, from a synthesis with every module kept
+(``make synth-units-acq_port``, commit 419ee2e). That synthesis gives 38,797
+cells, and the filter core ``u_ekf_core`` holds 31,722 of them (82%). The
+seven multipliers take 9,617 cells (1,326 to 1,427 each) and the five adders
+3,210. The sine, reciprocal, prior and posterior units take 2,735. The
+core's own logic takes 16,160 cells and holds 3,355 of the core's 3,852
+flops, most of them in the 132 registers of 18 bits with their operand
+multiplexers. The rest of the partition is 7,075 cells, as follows:
+``burst_ctrl`` 2,299, ``rx_capture`` 2,220, ``port_cdc`` with its mailboxes
+and synchronizers 2,101, ``seed_out`` 390, and the clock and reset cells 65.
+The kept module borders cost 591 cells (1.5%) against the flat netlist of
+38,206 cells.
 
-The whole design places 8 x 48,142 + 33,589 = 418,725 cells. The top's
-port buffers are one for every switching port, which the sign-off asks.
-Of the partition's 4,442 hold buffers, 2,620 follow the north inputs, whose
-registers must see each symbol bit later than their clock insertion,
-because the outside may change it at the clock edge. The top's hold buffers
-fell from 7,342 to 1,852 and its slew buffers from 7,283 to 721 once the
-shift mode stopped timing the functional inputs from the edge and the
-repairs kept to the judged limits (runs T11 to T13).
+The placed cells of both levels are given by class in the following table.
+They were counted by ``make cell-classes`` (run R3, commit 865087f) on the
+routed databases of runs P12 and T16. Logic and flops carry the names that
+synthesis gave. Repair is the setup and slew repair buffers together with
+the logic that repair restructured.
+
+================ ================== ================== ================== ==================
+Class            acq_port cells     acq_port (um^2)    aladfar_acq cells  aladfar_acq (um^2)
+================ ================== ================== ================== ==================
+logic            28,811             3,285.6            13,192             1,282.2
+flops (scan)     6,404              2,518.2            5,905              2,172.7
+clock tree       300                79.7               290                65.4
+port buffers     817                77.9               5,834              433.4
+hold buffers     3,088              282.5              1,786              153.0
+repair           6,770              612.6              6,273              609.1
+total placed     46,190             6,856.6            33,280             4,715.8
+macros           0                                     12                 87,451.6
+fill             113,256            3,141.5            1,343,777          39,002.8
+taps             1,704              49.7               4,866              141.9
+================ ================== ================== ================== ==================
+
+The top's macros are the eight partitions and the four SRAMs. The top's
+port buffers are one for every switching port, which the sign-off asks. Of
+the partition's 3,088 hold buffers, 2,553 stand between the north input
+pins and their registers in the routed database of run P12. Those registers
+must see each symbol bit later than their clock insertion, because the
+outside may change it at the clock edge. The top's hold buffers fell from
+7,342 to 1,852 and its slew buffers from 7,283 to 721 once the shift mode
+stopped timing the functional inputs from the edge and the repairs kept to
+the judged limits (runs T11 to T13).
 
 8.6 Die outline
 ---------------
 
-The die width is the sum of the end bands, the partitions and the channels,
-and the height is the north band, a 5 um channel and the spine.
+The die width is the sum of the edge margins, the SRAM pairs, the channels
+and the partitions. The height is the sum of the margin rows under the
+spine, the spine, the partitions, the north band and the pin strip. The
+partitions stand directly on the spine. Every term is taken from the routed
+top of run T16.
 
-    48 + 6 + 8 x 60 + 7 x 6 + 6 + 48 = 630 um
+    1.296 + (16.720 + 11.954 + 16.720) + 6.446
+      + 8 x 77.004 + 7 x 6.372
+      + 6.372 + (16.720 + 11.974 + 16.720) + 1.296 = 766.854 um
 
-    100 + 5 + 52 = 157 um
+    1.080 + 52.920 + 132.840 + 3.240 + 2.160 = 192.240 um
 
-The ratio is 630 / 157 = 4.01. An end band holds two 16.72 um macros and a
-12 um channel in 45.4 um of its 48 um, and the 84 um macros stand above the
-52 um spine with 21 um to spare. The spine carries about 840 wires across
-each side of its centre (four ports' channels and status, the time count and
-two SRAM buses) against about 1,890 M4 and M6 tracks before the power
-straps.
+The partition step is rounded up to the 0.432 um placement grid (83.376 um),
+which makes every partition channel 6.372 um. The first partition also
+stands on that grid, which leaves 6.446 um at the west end of the row. Each
+SRAM pair's step is cut down to whole sites (28.674 um), so the west channel
+is 11.954 um, and the east end is rounded up to whole sites, which gives
+11.974 um there. The spine's top is rounded up to a multiple of 2.16 um
+(54.000 um), so that it lies on both the row grid and the M4 grid of the
+SRAM pins, which makes the spine 52.920 um high for a setting of 52 um.
+
+The die is 766.854 x 192.240 um (147,420 um^2), a ratio of 3.99. That is
+1.6% under the outline goal of 149,800 um^2 in the locked limits, which was
+set at the RTL freeze from an outline of 766.9 x 193.3 um with 1% for the
+rounding of the row grid. The 84 um macros stand on the spine and leave
+48.8 um of the end band above them free of cells. The spine carries about
+840 wires across each side of its centre (four ports' channels and status,
+the time count and two SRAM buses) against about 1,930 M4 and M6 tracks
+before the power straps.
 
 8.7 M7 reservation
 ------------------
 
-M7 has a pitch of 0.064 um, which gives about 9,840 vertical tracks across
-630 um. A third of them, about 3,280, are blocked for the chip in evenly
-spaced stripes over the whole die. The top's own M7 routes, such as the
-SRAM buses over the macros, use the remaining two thirds, about 6,560
-tracks. The stripe width and pitch are set in the layout scripts.
+M7 has a pitch of 0.064 um, which gives 11,982 vertical tracks across the
+766.854 um die. A third of them is blocked for the chip in evenly spaced
+stripes over the whole die. The floorplan takes the stripe pitch in whole
+tracks nearest a nominal 19.2 um that keeps a third of the tracks and
+leaves both SRAM channel mouths between two stripes. In run T16 it placed
+37 stripes of 6.912 um (108 tracks) every 20.544 um (321 tracks) from
+x = 10.176 um, the outer ones cut by the die edges, which leaves 13.632 um
+free between stripes.
+
+The layout report of run R2 finds 3,996 tracks (33.35%) under the stripes,
+none of them carrying a wire. The top's own M7 routes, such as the SRAM
+buses over the macros, use the remaining 7,986 tracks, and 6,589 tracks
+(55.0%) carry no wire over the whole die height.
 
 8.8 IR drop
 -----------
@@ -582,9 +642,9 @@ die, fed from the bump array.
 
 The widths follow from the partition's current and the sheet resistances of
 the ASAP7 platform (M5 0.463, M6 0.380, M7 to M9 0.401 ohm a square, V5 11.8,
-V6 and V7 8.2, V8 6.3 ohm a cut). A partition draws 18.04 mW, which is
-25.8 mA on each rail, and the sign-off draws it from the partition's M5
-straps along their middle row. The 2.0% share allows 14.0 mV from the bumps
+V6 and V7 8.2, V8 6.3 ohm a cut). A partition draws 18.04 mW in sign-off
+run S1, which is 25.8 mA on each rail, and the sign-off draws it from the
+partition's M5 straps along their middle row. The 2.0% share allows 14.0 mV from the bumps
 to that row. The current reaches an M7 strap along the M6 straps next to
 the middle row, and M6 is where the stock grid spends most of the budget:
 
@@ -640,8 +700,64 @@ inside the front end's launch window. Setup is timed at SS 0.63 V 100 C and
 hold at SS and FF, with 5% OCV on cells and nets. Before routing starts,
 the worst placed slack at the slow corner, with scan flops, clock gates, OCV
 and uncertainty, must be no worse than -5% of the period (-47 ps at
-941.18 ps). The planned figure is that limit, and the measured placed slack
-is in the README.
+941.18 ps). The placed slack was -3.8 ps in the partition (run P12) and
++10.5 ps in the top (run T16).
+
+Each level builds one tree behind each test mux. The partition's trees are
+built from LVT buffers (``BUFx16f_ASAP7_75t_L`` at the root,
+``BUFx12f_ASAP7_75t_L`` in the tree). The port tree carries ``clk_rx_h``, ``clk_rx_l`` and
+``scan_clk`` from the rate mux and the port test mux to the port registers,
+and the core tree carries ``clk_core`` and ``scan_clk``. Each rate pin
+drives a single buffer that feeds the rate mux and its select registers,
+because a tree there only delayed the mux to balance its four select flops.
+
+Two groups of port registers are clocked early on purpose, because their
+budgets count from the clock at the pin. The north inputs may change at the
+clock edge, so each needs as much hold delay as the insertion to its
+register. The clock gate of the north input registers therefore hangs on
+the output of the port tree's root buffer, ahead of the rest of the tree.
+The seed outputs leave 40% of the period for insertion, clock to output and
+the port buffer. The seed registers therefore sit on buffers of their own
+in equal groups of at most 25, fed by one buffer from the tree net three
+levels above them. ``seed_valid`` is on an RVT register about 25 ps slower to
+its output than the SLVT seed bits, so it takes a group buffer of its own.
+The early flops end their scan chains, so no chain link runs from an early
+flop to a later one.
+
+At the top each SRAM clock pin joins the net two levels above the leaf
+nearest it among its own ``ram_port`` registers, through a ``BUFx12f_ASAP7_75t_L`` beside the pin.
+The pin lies 84 um up the channel, and a lower branch would clock the SRAM
+after its port registers and cost hold buffers on every input, since the
+macro asks for 50 ps of hold.
+
+The routed trees are given in the following table, as the earliest and
+latest late arrivals at the clock pins in ps, counted from the block pin,
+in the high_rate mode (scan_shift for ``scan_clk``). The figures of each
+level are from the routed clock report (run R2). The figures across both
+levels are from the flat timing of the top with every partition in place
+(run F2), which gives only the latest arrival. In low_rate the port tree
+arrives 2 ps earlier.
+
+============================================ ====== ================ ======== ================ ========
+Clock and pins                               Count  SS               SS skew  FF               FF skew
+============================================ ====== ================ ======== ================ ========
+``clk_port``, partition registers            5,970  222.2 to 267.0   44.8     126.4 to 168.5   42.1
+``clk_port`` without the early registers                             18.8                      20.9
+``clk_core``, partition registers            426    137.4 to 142.5   5.1      81.8 to 86.4     4.6
+``scan_clk``, partition registers            6,396  295.4 to 340.2   44.8     176.1 to 218.2   42.1
+``clk_core``, top registers                  5,905  392.2 to 419.7   27.5     208.3 to 243.1   34.9
+``clk_core``, partition pins at the top      8      250.3 to 279.2            138.2 to 162.1
+``clk_core``, SRAM pins                      4      364.4 to 374.1            228.5 to 230.1
+``scan_clk``, top registers                  5,905  721.8 to 749.3   27.5     405.2 to 440.1   34.9
+``clk_core`` across both levels (F2)                420.7            56.3     248.8            40.5
+port clock from the top pin (F2)                    269.7            44.8     169.9            42.1
+port clock, rate mux select registers (F2)                           0.7                       0.7
+============================================ ====== ================ ======== ================ ========
+
+Every functional clock lies within the 600 ps insertion limit and every
+skew within its limit. The port clock from the top pin is the worst of the
+eight ports, and its skew is judged behind the rate mux, with the mux's
+select registers as a domain of their own.
 
 8.10 Descriptor lead time
 -------------------------
@@ -655,8 +771,7 @@ time. A read at or above the clear pointer is answered at once with a word
 that is not valid, so a descriptor in the first cycle after reset meets its
 window. ``s_axis_tready`` rises 4 cycles and the first credits 8 cycles after
 the synchronized release. The path from an accepted descriptor to an armed
-INIT is some tens of cycles, and the worst case seen in simulation is in the
-README.
+INIT is some tens of cycles. The testbench does not report its worst case.
 
 8.11 Age sweep
 --------------
