@@ -37,7 +37,8 @@ export DIE_AREA_GOAL       = 10420
 # Width for a 4:1 top outline: eight partitions of width w and about
 # 145 um of SRAM bands and channels against four times (h + 57 um) of
 # height, with w * h the area at 58% (9,800 um2 at 39,000 cells), give w
-# of about 77 um.
+# of about 75 um. At 75 um the top came out at 3.87:1 (run P4), and 77 um
+# brings it to 4:1.
 export CORE_MIN_WIDTH      = 77
 export PLACE_SITE          = asap7sc7p5t
 export ROW_HEIGHT          = 0.27

@@ -217,7 +217,7 @@ export CTS_LATENCY_LIMIT  = 600
 export CTS_SKEW_LIMIT     = 100
 export CTS_CHECK_CLOCKS   = clk_core scan_clk
 export SRAM_CLOCK_PIN     = clk
-# each SRAM hangs one level above a leaf of its own port's registers
+# each SRAM hangs two levels above a leaf of its own port's registers
 export SRAM_CLOCK_SOURCE  = ^g_ram_port\W+%d\W+u_ram_port\W
 export SRAM_CLOCK_BUFFER  = BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_LEVELS  = 2
