@@ -75,6 +75,8 @@ Q5    acq_port     ac13f0d   ``--only slack,electrical,clocks`` on P11   slack P
 Q6    aladfar_acq  4e11b12   ``--only slack,electrical`` on T15          PASS               ``signoff_excerpts.rst``
 Q7    acq_port     d1812f9   ``--only slack,electrical,clocks`` on P12   slack PASS         ``P12_T16_port_clock_rebuild.rst``
 Q8    aladfar_acq  706c2f2   ``--only slack,electrical`` on T16          PASS               ``P12_T16_port_clock_rebuild.rst``
+S3    acq_port     706c2f2+  ``make signoff SIGNOFF_FLAGS=--record``    SIGNOFF PASS       ``signoff_excerpts.rst``
+Q9    aladfar_acq  f6aa6bf   ``--only ... --record`` beside S3           PARTIAL, all PASS  ``signoff_excerpts.rst``
 R1    both         cd29eca   ``make reports``                           port skew missed   ``doc/reports``
 F1    both         8e0b6c8   ``make flat``                              two listed misses  ``doc/reports``
 R2    both         706c2f2   ``make reports``                           PASS               ``P12_T16_port_clock_rebuild.rst``
@@ -84,7 +86,10 @@ R3    both         865087f   ``make cell-classes``                      PASS    
 
 R1 reads the flow's routed databases of P7 and T10, F1 the sign-off
 netlists and parasitics of S1 and S2. R2 and F2 read the flow's routed
-databases of P12 and T16, and R3 counts their cells by class. P8 was built on the RTL ahead of the filter fix,
+databases of P12 and T16, and R3 counts their cells by class. S3 and Q9
+ran in a clean clone of 706c2f2 that was moved on to f6aa6bf during S3
+(``+``), with no change to a layout input; they recorded the main figures
+in ``runs/signoff.csv``. P8 was built on the RTL ahead of the filter fix,
 on a branch whose commit is kept; P12 is the same tree on the current RTL.
 
 2 Records

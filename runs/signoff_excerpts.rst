@@ -170,3 +170,59 @@ and the shift budgets of commit 4e11b12::
 A first try with the functional inputs' shift budget at 90% from the mean
 arrival failed setup in scan_shift by 150 ps on the partitions' rx_sym arcs
 (3,005 of 17,502 endpoints); 80% passes.
+
+Q7, ``--only slack,electrical,clocks`` on the partition of P12 (commit
+d1812f9). The clocks check was stopped in its timing audit, since S3 runs
+it::
+
+    PASS  electrical   19 of 19 items passed, 110 s
+    PASS  slack        51 of 51 items passed, 110 s
+
+Q8, ``--only slack,electrical`` on the top of T16 with the partition of P12
+(commit 706c2f2)::
+
+    PASS  electrical   19 of 19 items passed, 373 s
+    PASS  slack        60 of 60 items passed, 374 s
+    figures: period_ns=0.94118 setup_slack_ns=0.036627 hold_slack_ns=0.004047
+
+7 Whole runs on the layouts of P12 and T16
+==========================================
+
+S3, ``signoff run signoff/acq_port.toml --record`` through ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of commit 706c2f2. Both levels
+were built from that clone. While the partition's run was under way the
+clone was moved on to commit f6aa6bf, which changes no layout input and
+nothing that the partition's run reads (documents, runs, report scripts and
+the top's sign-off configuration). The make was stopped after this run, and
+the top's figures were recorded by Q9::
+
+    PASS  slack        51 of 51 items passed, 136 s
+    PASS  power        6 of 6 items passed, 568 s
+    PASS  ir           2 of 2 items passed, 648 s
+    PASS  mutants      2 of 2 items passed, 842 s
+    PASS  clocks       21 of 21 items passed, 1934 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_acq_period=800 bench_seed_latency=752 synth_cells=38206 die_area_um2=10229
+             core_area_um2=10048 cell_area_um2=6856.6 wire_length_um=3.3097e+05 power_mw=18.383
+             period_ns=0.94118 setup_slack_ns=0.010923 hold_...
+    SIGNOFF PASS acq_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Q9, the top's figures for the record, in the same clone after S3, in two
+runs: ``--only lock,design,size,bench,placement,slack,power --record`` and
+``--only routing --record``. A first try that also held the constraint
+audits (constrained, exceptions, sdc) was stopped after 20 minutes in their
+timing audit; their figures (55,786 timed endpoints, 16 exceptions over
+104 endpoints) equal those of the early run at the same commit and of S2,
+and were kept::
+
+    PASS  bench        32 of 32 items passed, 44 s
+    PASS  placement    4 of 4 items passed, 292 s
+    PASS  slack        60 of 60 items passed, 366 s
+    PASS  power        20 of 20 items passed, 384 s
+    N/A   record       10 figures were written to runs/signoff.csv, not compared
+    figures: bench_acq_period=800 bench_seed_latency=752 synth_cells=19428 die_area_um2=1.4742e+05
+             core_area_um2=1.4445e+05 cell_area_um2=4715.8 power_mw=186.48 period_ns=0.94118
+             setup_slack_ns=0.036627 hold_slack_ns=0.004047
+    PASS  routing      6 of 6 items passed, 367 s
+    N/A   record       1 figures were written to runs/signoff.csv, not compared
+    figures: wire_length_um=6.8707e+05
