@@ -111,13 +111,16 @@ early-top:
 	$(SIGNOFF) signoff/aladfar_acq.toml --early build/flow_top/3_place.def --out build/signoff/early_top
 
 # ----------------------------------------------------------------------------
-# README picture, drawn from the top's routed DEF
+# README picture: placed cells of the routed top and of its partitions by
+# kind, without wires
 # ----------------------------------------------------------------------------
+PICTURE_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 readme-picture:
-	mkdir -p build/readme
-	cp build/flow_top/6_final.def build/readme/aladfar_acq.def
-	$(TOP_MAKE) TOP_BUILD=build/readme PICTURE=aladfar_acq PICTURE_WIDTH=2400 pictures-top
-	cp build/readme/aladfar_acq.png doc/images/aladfar_acq_layout.png
+	$(PYTHON_EXE) scripts/layout_picture.py --top-def build/flow_top/6_final.def \
+	  --partition-def build/flow/acq_port/6_final.def \
+	  --lef $(foreach vt,R L SL,$(PICTURE_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	        $(PICTURE_LEF_DIR)/fakeram_256x128.lef build/flow/acq_port/acq_port.lef \
+	  --out doc/images/aladfar_acq_layout.png --width 2000
 
 # ----------------------------------------------------------------------------
 # Top layout from placement to GDS
