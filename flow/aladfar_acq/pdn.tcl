@@ -118,6 +118,48 @@ foreach inst [$block getInsts] {
 
 pdngen
 
+# Where a partition's halo cuts a core M7 pair, pdngen leaves a sliver of
+# M7 (32 to 160 nm) whose vias to M8 break the V7 enclosure rule. The
+# slivers carry no current worth keeping, so they go with their vias.
+set min_m7 [expr {int([setting PDN_M7_WIDTH] * $dbu / 2)}]
+set dropped 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    set slivers {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box dx] < $min_m7} {
+        lappend slivers $box
+      }
+    }
+    foreach sliver $slivers {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {"M7" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
+          continue
+        }
+        if {[$box xMax] > [$sliver xMin] && [$box xMin] < [$sliver xMax]
+            && [$box yMax] > [$sliver yMin] && [$box yMin] < [$sliver yMax]} {
+          odb::dbSBox_destroy $box
+          incr dropped
+        }
+      }
+      puts [format "pdn: M7 sliver of %s removed, %.3f um wide at x %.3f" [$net getName] \
+        [expr {double([$sliver dx]) / $dbu}] [expr {double([$sliver xMin]) / $dbu}]]
+      odb::dbSBox_destroy $sliver
+    }
+  }
+}
+puts "pdn: $dropped vias on M7 slivers removed"
+
 # ----------------------------------------------------------------------------
 # Bump array
 # ----------------------------------------------------------------------------
