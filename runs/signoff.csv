@@ -16,16 +16,16 @@ acq_port,timed_endpoints,38781
 acq_port,wire_length_um,330972
 aladfar_acq,bench_acq_period,800
 aladfar_acq,bench_seed_latency,752
-aladfar_acq,cell_area_um2,4715.76
+aladfar_acq,cell_area_um2,4727.17
 aladfar_acq,core_area_um2,144446
 aladfar_acq,die_area_um2,147420
 aladfar_acq,excepted_endpoints,104
 aladfar_acq,exceptions,16
-aladfar_acq,hold_slack_ns,0.004047
+aladfar_acq,hold_slack_ns,0.009619
 aladfar_acq,max_delays_ns,2.82353
 aladfar_acq,period_ns,0.94118
 aladfar_acq,power_mw,186.48
-aladfar_acq,setup_slack_ns,0.036627
+aladfar_acq,setup_slack_ns,0.036498
 aladfar_acq,synth_cells,19428
 aladfar_acq,timed_endpoints,55786
-aladfar_acq,wire_length_um,687071
+aladfar_acq,wire_length_um,685301
