@@ -48,6 +48,7 @@ T15   aladfar_acq  ac13f0d   routed       +11.5     0            +9.7           
 P8    acq_port     3dc9364   routed       +2.4      0            +10.5   0        0           6,802
 P12   acq_port     610b694   routed       +8.8      0            +8.5    0        0           6,857
 T16   aladfar_acq  610b694   routed       +30.4     0            +7.0             0           4,716
+T17   aladfar_acq  cf61a6c   routed       +36.3     0            +9.7             0           4,727
 ===== ============ ========= ============ ========= ============ ======= ======== =========== ==========
 
 T11 to T13 are recorded in ``T11_T13_top_grid_and_cells.rst``. The commit
@@ -77,6 +78,9 @@ Q7    acq_port     d1812f9   ``--only slack,electrical,clocks`` on P12   slack P
 Q8    aladfar_acq  706c2f2   ``--only slack,electrical`` on T16          PASS               ``P12_T16_port_clock_rebuild.rst``
 S3    acq_port     706c2f2+  ``make signoff SIGNOFF_FLAGS=--record``    SIGNOFF PASS       ``signoff_excerpts.rst``
 Q9    aladfar_acq  f6aa6bf   ``--only ... --record`` beside S3           PARTIAL, all PASS  ``signoff_excerpts.rst``
+S5    acq_port     c2cc7c4   ``make release``                           SIGNOFF PASS       ``signoff_excerpts.rst``
+S6    aladfar_acq  c2cc7c4   ``make release``, stopped after drc        drc FAIL           ``S6_T17_top_grid_slivers.rst``
+Q10   aladfar_acq  cf61a6c   ``--only drc`` and ``--only ... --record``  PARTIAL, all PASS  ``signoff_excerpts.rst``
 R1    both         cd29eca   ``make reports``                           port skew missed   ``doc/reports``
 F1    both         8e0b6c8   ``make flat``                              two listed misses  ``doc/reports``
 R2    both         706c2f2   ``make reports``                           PASS               ``P12_T16_port_clock_rebuild.rst``
@@ -111,4 +115,5 @@ on a branch whose commit is kept; P12 is the same tree on the current RTL.
 - ``P8_port_clock_skew.rst``: the partition's port clock within 80 ps.
 - ``P12_T16_port_clock_rebuild.rst``: the port-clock fix on the current filter,
   shift outputs from the scan_clk pin, flat port skew by domain.
+- ``S6_T17_top_grid_slivers.rst``: M7 slivers of the top's grid broke a via rule.
 - ``signoff_excerpts.rst``: verdict lines of the sign-off runs.

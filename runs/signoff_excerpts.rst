@@ -226,3 +226,47 @@ and were kept::
     PASS  routing      6 of 6 items passed, 367 s
     N/A   record       1 figures were written to runs/signoff.csv, not compared
     figures: wire_length_um=6.8707e+05
+
+8 Release runs
+==============
+
+S5 and S6 ran through ``make release`` in a clean clone of commit c2cc7c4,
+which built both levels first. S5, ``signoff run signoff/acq_port.toml
+--release``::
+
+    PASS  slack        51 of 51 items passed, 116 s
+    PASS  drc          3 of 3 items passed, 432 s
+    PASS  ir           2 of 2 items passed, 555 s
+    PASS  mutants      2 of 2 items passed, 725 s
+    PASS  clocks       21 of 21 items passed, 1937 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... synth_cells=38206 die_area_um2=10229 core_area_um2=10048 cell_area_um2=6856.6
+             wire_length_um=3.3097e+05 power_mw=18.383 period_ns=0.94118 setup_slack_ns=0.010923
+             hold_slack_ns=0.007499 ...
+    SIGNOFF PASS acq_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+S6, ``signoff run signoff/aladfar_acq.toml --release``, on the top of T16.
+It was stopped after its drc and ir checks, since the drc failure settled
+its verdict (record ``S6_T17_top_grid_slivers.rst``)::
+
+    PASS  slack        60 of 60 items passed, 798 s
+    PASS  mutants      2 of 2 items passed, 822 s
+    FAIL  drc          3 of 4 items passed, 1198 s
+          fail rule/V7.M7.EN.1: 2 of 'Min. enclosure of V7 by M7 on at least two opposite
+          sides : 11nm' at (469.20, 49.98) in aladfar_acq, (297.62, 49.98) in aladfar_acq;
+          stock blocks have none
+    PASS  ir           2 of 2 items passed, 2438 s
+
+Q10, on the top of T17 (commit cf61a6c) in the project's build with the
+partition of P12: ``--only drc``, and the top's figures for the record
+(``--only lock,design,size,bench,placement,slack,power,electrical --record``
+and ``--only routing --record``). The power figure of that run, 39.4 mW,
+counts the partitions by their Liberty views, because the build's partition
+GDS is not the one that S5 judged, so the recorded power stays that of Q9::
+
+    PASS  drc          3 of 3 items passed, 950 s
+    PASS  electrical   19 of 19 items passed, 392 s
+    PASS  slack        60 of 60 items passed, 392 s
+    figures: ... cell_area_um2=4727.2 ... setup_slack_ns=0.036498 hold_slack_ns=0.009619
+    PASS  routing      6 of 6 items passed, 344 s
+    figures: wire_length_um=6.853e+05
