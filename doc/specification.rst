@@ -19,21 +19,22 @@ the new result back and reports the outcome to the MAC.
 
 The block is built in ASAP7 at 1.0625 GHz as two hardened levels. The levels
 and instances are given in the following table, with the placed cells of
-the routed layouts of runs P12 (partition) and T16 (top). Their names are
+the routed layouts of runs P12 (partition) and T17 (top) as counted in run
+R4. Their names are
 used as written by the constraints, the layout scripts and the sign-off
 configuration.
 
 ============== ===================== ===================== =============== ===============
 Level          Module                Instances             Placed cells    Sign-off name
 ============== ===================== ===================== =============== ===============
-top            ``aladfar_acq``       1                     33,280 own      ``aladfar_acq``
+top            ``aladfar_acq``       1                     33,324 own      ``aladfar_acq``
 port partition ``acq_port``          ``u_port0`` to        46,190 each     ``acq_port``
                                      ``u_port7``
 state SRAM     ``fakeram_256x128``   ``u_sram0`` to        macro
                in ``state_ram``      ``u_sram3``
 ============== ===================== ===================== =============== ===============
 
-The whole block places 8 x 46,190 + 33,280 = 402,800 cells and four SRAM
+The whole block places 8 x 46,190 + 33,324 = 402,844 cells and four SRAM
 macros. Fill, taps and end caps are not counted. The cells of each level are
 given by class in section 8.5.
 
@@ -373,7 +374,7 @@ reference model implements bit for bit.
 ===========
 
 The outline is 4:1 and lies under the chip's front-end row. The regions of
-the routed top of run T16 are given in the following table. Positions are
+the routed top of run T17 are given in the following table. Positions are
 the lower left corners, measured from the die's lower left corner, and the
 sizes are derived in sections 8.4 to 8.6.
 
@@ -524,23 +525,23 @@ The kept module borders cost 591 cells (1.5%) against the flat netlist of
 38,206 cells.
 
 The placed cells of both levels are given by class in the following table.
-They were counted by ``make cell-classes`` (run R3, commit 865087f) on the
-routed databases of runs P12 and T16. Logic and flops carry the names that
+They were counted by ``make reports`` (run R4, commit 3cd0aed) on the
+routed databases of runs P12 and T17. Logic and flops carry the names that
 synthesis gave. Repair is the setup and slew repair buffers together with
 the logic that repair restructured.
 
 ================ ================== ================== ================== ==================
 Class            acq_port cells     acq_port (um^2)    aladfar_acq cells  aladfar_acq (um^2)
 ================ ================== ================== ================== ==================
-logic            28,811             3,285.6            13,192             1,282.2
-flops (scan)     6,404              2,518.2            5,905              2,172.7
-clock tree       300                79.7               290                65.4
-port buffers     817                77.9               5,834              433.4
-hold buffers     3,088              282.5              1,786              153.0
-repair           6,770              612.6              6,273              609.1
-total placed     46,190             6,856.6            33,280             4,715.8
+logic            28,811             3,285.6            13,217             1,283.8
+flops (scan)     6,404              2,518.2            5,905              2,172.9
+clock tree       300                79.7               224                56.9
+port buffers     817                77.9               5,829              444.5
+hold buffers     3,088              282.5              1,848              157.3
+repair           6,770              612.6              6,301              611.7
+total placed     46,190             6,856.6            33,324             4,727.2
 macros           0                                     12                 87,451.6
-fill             113,256            3,141.5            1,343,777          39,002.8
+fill             113,256            3,141.5            1,343,476          38,991.3
 taps             1,704              49.7               4,866              141.9
 ================ ================== ================== ================== ==================
 
@@ -561,7 +562,7 @@ The die width is the sum of the edge margins, the SRAM pairs, the channels
 and the partitions. The height is the sum of the margin rows under the
 spine, the spine, the partitions, the north band and the pin strip. The
 partitions stand directly on the spine. Every term is taken from the routed
-top of run T16.
+top of run T17.
 
     1.296 + (16.720 + 11.954 + 16.720) + 6.446
       + 8 x 77.004 + 7 x 6.372
@@ -594,15 +595,15 @@ M7 has a pitch of 0.064 um, which gives 11,982 vertical tracks across the
 766.854 um die. A third of them is blocked for the chip in evenly spaced
 stripes over the whole die. The floorplan takes the stripe pitch in whole
 tracks nearest a nominal 19.2 um that keeps a third of the tracks and
-leaves both SRAM channel mouths between two stripes. In run T16 it placed
+leaves both SRAM channel mouths between two stripes. In run T17 it placed
 37 stripes of 6.912 um (108 tracks) every 20.544 um (321 tracks) from
 x = 10.176 um, the outer ones cut by the die edges, which leaves 13.632 um
 free between stripes.
 
-The layout report of run R2 finds 3,996 tracks (33.35%) under the stripes,
+The layout report of run R4 finds 3,996 tracks (33.35%) under the stripes,
 none of them carrying a wire. The top's own M7 routes, such as the SRAM
-buses over the macros, use the remaining 7,986 tracks, and 6,589 tracks
-(55.0%) carry no wire over the whole die height.
+buses over the macros, use the remaining 7,986 tracks, and 6,647 tracks
+(55.5%) carry no wire over the whole die height.
 
 8.8 IR drop
 -----------
@@ -701,7 +702,7 @@ hold at SS and FF, with 5% OCV on cells and nets. Before routing starts,
 the worst placed slack at the slow corner, with scan flops, clock gates, OCV
 and uncertainty, must be no worse than -5% of the period (-47 ps at
 941.18 ps). The placed slack was -3.8 ps in the partition (run P12) and
-+10.5 ps in the top (run T16).
++10.5 ps in the top of run T16. The placed slack of T17 has not been read.
 
 Each level builds one tree behind each test mux. The partition's trees are
 built from LVT buffers (``BUFx16f_ASAP7_75t_L`` at the root,
@@ -733,9 +734,9 @@ macro asks for 50 ps of hold.
 The routed trees are given in the following table, as the earliest and
 latest late arrivals at the clock pins in ps, counted from the block pin,
 in the high_rate mode (scan_shift for ``scan_clk``). The figures of each
-level are from the routed clock report (run R2). The figures across both
+level are from the routed clock report (run R4). The figures across both
 levels are from the flat timing of the top with every partition in place
-(run F2), which gives only the latest arrival. In low_rate the port tree
+(run F3), which gives only the latest arrival. In low_rate the port tree
 arrives 2 ps earlier.
 
 ============================================ ====== ================ ======== ================ ========
@@ -745,13 +746,13 @@ Clock and pins                               Count  SS               SS skew  FF
 ``clk_port`` without the early registers                             18.8                      20.9
 ``clk_core``, partition registers            426    137.4 to 142.5   5.1      81.8 to 86.4     4.6
 ``scan_clk``, partition registers            6,396  295.4 to 340.2   44.8     176.1 to 218.2   42.1
-``clk_core``, top registers                  5,905  392.2 to 419.7   27.5     208.3 to 243.1   34.9
-``clk_core``, partition pins at the top      8      250.3 to 279.2            138.2 to 162.1
-``clk_core``, SRAM pins                      4      364.4 to 374.1            228.5 to 230.1
-``scan_clk``, top registers                  5,905  721.8 to 749.3   27.5     405.2 to 440.1   34.9
-``clk_core`` across both levels (F2)                420.7            56.3     248.8            40.5
-port clock from the top pin (F2)                    269.7            44.8     169.9            42.1
-port clock, rate mux select registers (F2)                           0.7                       0.7
+``clk_core``, top registers                  5,905  335.2 to 355.9   20.7     203.5 to 221.8   18.3
+``clk_core``, partition pins at the top      8      188.3 to 209.3            115.0 to 134.3
+``clk_core``, SRAM pins                      4      332.2 to 342.1            216.2 to 224.5
+``scan_clk``, top registers                  5,905  654.5 to 675.2   20.7     412.6 to 431.0   18.3
+``clk_core`` across both levels (F3)                355.9            33.8     224.5            28.5
+port clock from the top pin (F3)                    269.7            44.8     169.9            42.1
+port clock, rate mux select registers (F3)                           0.7                       0.7
 ============================================ ====== ================ ======== ================ ========
 
 Every functional clock lies within the 600 ps insertion limit and every
