@@ -51,8 +51,7 @@ name       = ["p*_rx_sym*", "p*_rx_valid", "p*_rx_sob*", "s_axis_tdata*", "s_axi
 modes      = ["scan_shift"]
 input_pct  = [50, 80]
 
-# The functional outputs in scan shift keep the chain outputs' shares; the
-# mode's constraints count them from the scan_clk pin.
+# The functional outputs in scan shift keep the chain outputs' shares.
 [[timing.port]]
 name       = ["p*_seed*", "s_axis_tready", "m_axis_tdata*", "m_axis_tvalid"]
 modes      = ["scan_shift"]

@@ -56,10 +56,8 @@ set_input_delay  {*}$outside -max [expr {0.80 * $scan_period}] $functional_input
 set_input_delay  {*}$outside -min [expr {0.50 * $scan_period}] $functional_inputs
 
 # The chip reads no functional output in test mode. They keep the chain
-# outputs' shares, counted from the scan_clk pin, where the chip's own scan
-# clock edge is: the mean register arrival of the top alone and that of the
-# flat design differ (the flat mean lies inside the partitions), and the pin
-# is the one reference that both timings share.
+# outputs' shares from the mean scan_clk arrival, as the sign-off asks of
+# every budget. Counted from the pin, they failed its sdc check (run S7).
 set functional_outputs [get_ports {p*_seed[*] p*_seed_valid s_axis_tready m_axis_tdata[*] m_axis_tvalid}]
-set_output_delay -clock scan_clk -max [expr {0.40 * $scan_period}] $functional_outputs
-set_output_delay -clock scan_clk -min 0.0 $functional_outputs
+set_output_delay {*}$outside -max [expr {0.40 * $scan_period}] $functional_outputs
+set_output_delay {*}$outside -min 0.0 $functional_outputs
