@@ -81,6 +81,13 @@ Q9    aladfar_acq  f6aa6bf   ``--only ... --record`` beside S3           PARTIAL
 S5    acq_port     c2cc7c4   ``make release``                           SIGNOFF PASS       ``signoff_excerpts.rst``
 S6    aladfar_acq  c2cc7c4   ``make release``, stopped after drc        drc FAIL           ``S6_T17_top_grid_slivers.rst``
 Q10   aladfar_acq  cf61a6c   ``--only drc`` and ``--only ... --record``  PARTIAL, all PASS  ``signoff_excerpts.rst``
+S7    aladfar_acq  3cd0aed   ``signoff run ... --release`` after S5      SIGNOFF FAIL (sdc) ``signoff_excerpts.rst``
+R4    both         3cd0aed   ``make reports`` on P12 and T17            PASS               design specification, 8.5
+F3    both         3cd0aed   ``make flat FLAT_SOURCE=flow`` on T17      PASS               integration notes, 2.2
+R5    both         3cd0aed   ``make reports`` in the release clone      PASS               ``doc/reports``
+F4    both         3cd0aed   ``make flat`` in the release clone         PASS               ``doc/reports``
+H1    both         3cd0aed   ``make handoff-checks``, release clone     Liberty of the top ``doc/release_notes.rst``
+Q11   aladfar_acq  19cb5d7   ``--only sdc`` on T17                      see excerpts       ``signoff_excerpts.rst``
 R1    both         cd29eca   ``make reports``                           port skew missed   ``doc/reports``
 F1    both         8e0b6c8   ``make flat``                              two listed misses  ``doc/reports``
 R2    both         706c2f2   ``make reports``                           PASS               ``P12_T16_port_clock_rebuild.rst``
@@ -93,7 +100,12 @@ netlists and parasitics of S1 and S2. R2 and F2 read the flow's routed
 databases of P12 and T16, and R3 counts their cells by class. S3 and Q9
 ran in a clean clone of 706c2f2 that was moved on to f6aa6bf during S3
 (``+``), with no change to a layout input; they recorded the main figures
-in ``runs/signoff.csv``. P8 was built on the RTL ahead of the filter fix,
+in ``runs/signoff.csv``. S5 and S6 ran through ``make release`` in a clean
+clone of c2cc7c4. After S6 the clone was moved on to 3cd0aed, which
+changes the top's grid and the record and nothing of the partition; the
+top was rebuilt there (T17, equal to the project's build of T17), and S7
+and the own checks R5, F4 and H1 followed in the same clone, with the
+partition of S5. P8 was built on the RTL ahead of the filter fix,
 on a branch whose commit is kept; P12 is the same tree on the current RTL.
 
 2 Records

@@ -270,3 +270,39 @@ GDS is not the one that S5 judged, so the recorded power stays that of Q9::
     figures: ... cell_area_um2=4727.2 ... setup_slack_ns=0.036498 hold_slack_ns=0.009619
     PASS  routing      6 of 6 items passed, 344 s
     figures: wire_length_um=6.853e+05
+
+S7, ``signoff run signoff/aladfar_acq.toml --release`` on the top of T17,
+in the release clone at commit 3cd0aed with the partition of S5::
+
+    PASS  mutants      2 of 2 items passed, 794 s
+    PASS  drc          3 of 3 items passed, 1214 s
+    PASS  ir           2 of 2 items passed, 3010 s
+    PASS  clocks       15 of 15 items passed, 3419 s
+    FAIL  sdc          45 of 46 items passed, 3428 s
+          fail output_delay/scan_shift: m_axis_tdata[0], m_axis_tdata[10], m_axis_tdata[11]
+          and 1061 more: [0.633, 4.633] ns against the mean clock arrival at SS (min at most 0,
+          max at least 4)
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_acq_period=800 bench_seed_latency=752 synth_cells=19428 die_area_um2=1.4742e+05
+             core_area_um2=1.4445e+05 cell_area_um2=4727.2 wire_length_um=6.853e+05 power_mw=186.45
+             period_ns=0.94118 setup_slack_ns=0.036498 hold_slack_ns=0.009619 timed_endpoints=55786
+             exceptions=16 excepted_endpoints=104 max_delays_ns=2.8235
+    SIGNOFF FAIL aladfar_acq (not signed off): 29 passed; failed: sdc; not applicable: frozen, antenna, rebuilt, faults
+
+The failing budgets are the functional outputs in scan shift, which the
+mode counted from the ``scan_clk`` pin (commit 706c2f2). The sign-off
+reads every budget against the mean register arrival, 633 ps after the
+pin at SS, so the minimum delay outside came out 0.633 ns. The early runs
+had passed it, since with ideal clocks the mean arrival is the pin. Commit
+19cb5d7 counts them from the mean arrival again.
+
+H1, ``make handoff-checks`` in the release clone after S7::
+
+    RESULT liberty acq_port SS PASS 16 arcs, 0 outside tolerance, largest difference 6.1 ps
+    RESULT liberty aladfar_acq SS FAIL 20 arcs, 5 outside tolerance, largest difference 28.0 ps
+    RESULT liberty aladfar_acq TT FAIL 20 arcs, 6 outside tolerance, largest difference 24.5 ps
+    RESULT liberty aladfar_acq FF FAIL 20 arcs, 7 outside tolerance, largest difference 22.8 ps
+
+The LEF against GDS and the SDC read-back passed at both levels, and each
+refusal failed as it must.
