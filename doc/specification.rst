@@ -677,6 +677,7 @@ M6 pairs every 2.16 um, four M7 pairs a free width   1.70%        1.59%
 five M7 pairs a free width                           1.58%        1.49%
 five M7 pairs, M8 and M9 every 5.6 um (adopted)      1.45%        1.29%
 sign-off ir on the routed top, adopted grid (T11)    1.42%        1.30%
+sign-off ir, release run on T17 (S7)                 1.27%        1.34%
 ==================================================== ============ ============
 
 8.9 Clock budgets
@@ -702,7 +703,7 @@ hold at SS and FF, with 5% OCV on cells and nets. Before routing starts,
 the worst placed slack at the slow corner, with scan flops, clock gates, OCV
 and uncertainty, must be no worse than -5% of the period (-47 ps at
 941.18 ps). The placed slack was -3.8 ps in the partition (run P12) and
-+10.5 ps in the top of run T16. The placed slack of T17 has not been read.
++10.3 ps in the top (run T17).
 
 Each level builds one tree behind each test mux. The partition's trees are
 built from LVT buffers (``BUFx16f_ASAP7_75t_L`` at the root,

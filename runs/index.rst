@@ -88,6 +88,7 @@ R5    both         3cd0aed   ``make reports`` in the release clone      PASS    
 F4    both         3cd0aed   ``make flat`` in the release clone         PASS               ``doc/reports``
 H1    both         3cd0aed   ``make handoff-checks``, release clone     Liberty of the top ``doc/release_notes.rst``
 Q11   aladfar_acq  19cb5d7   ``--only sdc`` on T17                      see excerpts       ``signoff_excerpts.rst``
+F5    both         19cb5d7   ``make flat FLAT_SOURCE=flow`` on T17      PASS               ``doc/release_notes.rst``
 R1    both         cd29eca   ``make reports``                           port skew missed   ``doc/reports``
 F1    both         8e0b6c8   ``make flat``                              two listed misses  ``doc/reports``
 R2    both         706c2f2   ``make reports``                           PASS               ``P12_T16_port_clock_rebuild.rst``
