@@ -104,7 +104,8 @@ The open items are given below, each with its figure and cause.
   lies 633 ps after the pin at SS, and found the minimum delay outside at
   0.633 ns against at most 0. The early runs had passed, since their clocks
   are ideal. Commit ``19cb5d7`` counts these outputs from the mean arrival
-  again, as in the runs before; no whole top run has been made on it. With
+  again, as in the runs before. No whole top run has been made on it, and an
+  ``--only sdc`` run on it (Q11) was stopped before its verdict. With
   it, the flat timing on the flow's netlists and wires (F5) passes every
   check, the shift-mode hold by +0.18 ps at FF, since it times these
   outputs against a mean arrival that lies inside the partitions.

@@ -63,38 +63,38 @@ the test clock mux was made of named cells (record ``P6_T7_test_mux.rst``).
 The whole sign-off runs and the project's own checks on the routed
 layouts are listed in the following table.
 
-===== ============ ========= ========================================== ================== ==========================
-Run   Level        Commit    Command                                    Verdict            Record
-===== ============ ========= ========================================== ================== ==========================
-S1    acq_port     3ae041d   ``signoff run signoff/acq_port.toml``      SIGNOFF PASS       ``signoff_excerpts.rst``
-S2    aladfar_acq  5dc9ccb   ``signoff run signoff/aladfar_acq.toml``   SIGNOFF FAIL (ir)  ``signoff_excerpts.rst``
-Q1    aladfar_acq  000d7e6*  ``--only power,ir,grid,routing`` on T11      ir 1.42% PASS      ``T11_T13_top_grid_and_cells.rst``
-Q2    aladfar_acq  b8c82da   ``--only constrained,sdc,slack`` on T13      PASS               ``T11_T13_top_grid_and_cells.rst``
-Q3    aladfar_acq  62deeed   ``--only mutants``                          27 of 30, PASS     ``signoff_excerpts.rst``
-Q4    acq_port     68d63cf   ``--only slack,electrical`` on P10          slack -1.4 ps      ``P9_P10_filter_fix.rst``
-Q5    acq_port     ac13f0d   ``--only slack,electrical,clocks`` on P11   slack PASS         ``signoff_excerpts.rst``
-Q6    aladfar_acq  4e11b12   ``--only slack,electrical`` on T15          PASS               ``signoff_excerpts.rst``
-Q7    acq_port     d1812f9   ``--only slack,electrical,clocks`` on P12   slack PASS         ``P12_T16_port_clock_rebuild.rst``
-Q8    aladfar_acq  706c2f2   ``--only slack,electrical`` on T16          PASS               ``P12_T16_port_clock_rebuild.rst``
-S3    acq_port     706c2f2+  ``make signoff SIGNOFF_FLAGS=--record``    SIGNOFF PASS       ``signoff_excerpts.rst``
-Q9    aladfar_acq  f6aa6bf   ``--only ... --record`` beside S3           PARTIAL, all PASS  ``signoff_excerpts.rst``
-S5    acq_port     c2cc7c4   ``make release``                           SIGNOFF PASS       ``signoff_excerpts.rst``
-S6    aladfar_acq  c2cc7c4   ``make release``, stopped after drc        drc FAIL           ``S6_T17_top_grid_slivers.rst``
-Q10   aladfar_acq  cf61a6c   ``--only drc`` and ``--only ... --record``  PARTIAL, all PASS  ``signoff_excerpts.rst``
-S7    aladfar_acq  3cd0aed   ``signoff run ... --release`` after S5      SIGNOFF FAIL (sdc) ``signoff_excerpts.rst``
-R4    both         3cd0aed   ``make reports`` on P12 and T17            PASS               design specification, 8.5
-F3    both         3cd0aed   ``make flat FLAT_SOURCE=flow`` on T17      PASS               integration notes, 2.2
-R5    both         3cd0aed   ``make reports`` in the release clone      PASS               ``doc/reports``
-F4    both         3cd0aed   ``make flat`` in the release clone         PASS               ``doc/reports``
-H1    both         3cd0aed   ``make handoff-checks``, release clone     Liberty of the top ``doc/release_notes.rst``
-Q11   aladfar_acq  19cb5d7   ``--only sdc`` on T17                      see excerpts       ``signoff_excerpts.rst``
-F5    both         19cb5d7   ``make flat FLAT_SOURCE=flow`` on T17      PASS               ``doc/release_notes.rst``
-R1    both         cd29eca   ``make reports``                           port skew missed   ``doc/reports``
-F1    both         8e0b6c8   ``make flat``                              two listed misses  ``doc/reports``
-R2    both         706c2f2   ``make reports``                           PASS               ``P12_T16_port_clock_rebuild.rst``
-F2    both         706c2f2   ``make flat FLAT_SOURCE=flow``             PASS               ``P12_T16_port_clock_rebuild.rst``
-R3    both         865087f   ``make cell-classes``                      PASS               design specification, 8.5
-===== ============ ========= ========================================== ================== ==========================
+=== =========== ======== ========================================== ================== ==================================
+Run Level       Commit   Command                                    Verdict            Record
+=== =========== ======== ========================================== ================== ==================================
+S1  acq_port    3ae041d  ``signoff run signoff/acq_port.toml``      SIGNOFF PASS       ``signoff_excerpts.rst``
+S2  aladfar_acq 5dc9ccb  ``signoff run signoff/aladfar_acq.toml``   SIGNOFF FAIL (ir)  ``signoff_excerpts.rst``
+Q1  aladfar_acq 000d7e6* ``--only power,ir,grid,routing`` on T11    ir 1.42% PASS      ``T11_T13_top_grid_and_cells.rst``
+Q2  aladfar_acq b8c82da  ``--only constrained,sdc,slack`` on T13    PASS               ``T11_T13_top_grid_and_cells.rst``
+Q3  aladfar_acq 62deeed  ``--only mutants``                         27 of 30, PASS     ``signoff_excerpts.rst``
+Q4  acq_port    68d63cf  ``--only slack,electrical`` on P10         slack -1.4 ps      ``P9_P10_filter_fix.rst``
+Q5  acq_port    ac13f0d  ``--only slack,electrical,clocks`` on P11  slack PASS         ``signoff_excerpts.rst``
+Q6  aladfar_acq 4e11b12  ``--only slack,electrical`` on T15         PASS               ``signoff_excerpts.rst``
+Q7  acq_port    d1812f9  ``--only slack,electrical,clocks`` on P12  slack PASS         ``P12_T16_port_clock_rebuild.rst``
+Q8  aladfar_acq 706c2f2  ``--only slack,electrical`` on T16         PASS               ``P12_T16_port_clock_rebuild.rst``
+S3  acq_port    706c2f2+ ``make signoff SIGNOFF_FLAGS=--record``    SIGNOFF PASS       ``signoff_excerpts.rst``
+Q9  aladfar_acq f6aa6bf  ``--only ... --record`` beside S3          PARTIAL, all PASS  ``signoff_excerpts.rst``
+S5  acq_port    c2cc7c4  ``make release``                           SIGNOFF PASS       ``signoff_excerpts.rst``
+S6  aladfar_acq c2cc7c4  ``make release``, stopped after drc        drc FAIL           ``S6_T17_top_grid_slivers.rst``
+Q10 aladfar_acq cf61a6c  ``--only drc`` and ``--only ... --record`` PARTIAL, all PASS  ``signoff_excerpts.rst``
+S7  aladfar_acq 3cd0aed  ``signoff run ... --release`` after S5     SIGNOFF FAIL (sdc) ``signoff_excerpts.rst``
+R4  both        3cd0aed  ``make reports`` on P12 and T17            PASS               design specification, 8.5
+F3  both        3cd0aed  ``make flat FLAT_SOURCE=flow`` on T17      PASS               integration notes, 2.2
+R5  both        3cd0aed  ``make reports`` in the release clone      PASS               ``doc/reports``
+F4  both        3cd0aed  ``make flat`` in the release clone         PASS               ``doc/reports``
+H1  both        3cd0aed  ``make handoff-checks``, release clone     Liberty of the top ``doc/release_notes.rst``
+Q11 aladfar_acq 19cb5d7  ``--only sdc`` on T17                      stopped, no result ``signoff_excerpts.rst``
+F5  both        19cb5d7  ``make flat FLAT_SOURCE=flow`` on T17      PASS               ``doc/release_notes.rst``
+R1  both        cd29eca  ``make reports``                           port skew missed   ``doc/reports``
+F1  both        8e0b6c8  ``make flat``                              two listed misses  ``doc/reports``
+R2  both        706c2f2  ``make reports``                           PASS               ``P12_T16_port_clock_rebuild.rst``
+F2  both        706c2f2  ``make flat FLAT_SOURCE=flow``             PASS               ``P12_T16_port_clock_rebuild.rst``
+R3  both        865087f  ``make cell-classes``                      PASS               design specification, 8.5
+=== =========== ======== ========================================== ================== ==================================
 
 R1 reads the flow's routed databases of P7 and T10, F1 the sign-off
 netlists and parasitics of S1 and S2. R2 and F2 read the flow's routed

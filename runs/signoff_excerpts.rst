@@ -306,3 +306,9 @@ H1, ``make handoff-checks`` in the release clone after S7::
 
 The LEF against GDS and the SDC read-back passed at both levels, and each
 refusal failed as it must.
+
+Q11, ``--only sdc`` on the top of T17 with the shift-mode output budgets
+back on the mean arrival (commit 19cb5d7), in the project's build. It was
+stopped after 62 minutes in its timing audit, before it gave a verdict, to
+land the session. The sdc item that failed in S7 is therefore not yet
+judged on 19cb5d7.

@@ -46,7 +46,8 @@ Open, with figures and causes in `doc/release_notes.rst`:
   functional outputs counted from the `scan_clk` pin, while the sign-off
   reads every budget against the mean register arrival (633 ps later at
   SS). Commit `19cb5d7` counts them from the mean arrival again; no whole
-  top run has been made on it.
+  top run has been made on it, and a run of the sdc check alone (Q11) was
+  stopped before its verdict.
 - The top's Liberty views differ from the routed top by up to 28 ps on the
   setup and hold of its `clk_core` and `scan_clk` inputs, because they are
   written from the flow's own extraction (7% more wire capacitance than the
