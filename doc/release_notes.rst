@@ -124,7 +124,8 @@ The open items are given below, each with its figure and cause.
   was stopped for memory (S7), so each is counted as a survivor. The bars
   of 85% and 70% are met.
 
-``signoff/pending`` is empty.
+``signoff/pending`` lists the sdc item of the top and the three Liberty
+views of the top, each with its figure and cause.
 
 5 Not run, and estimates
 ========================

@@ -53,8 +53,9 @@ Open, with figures and causes in `doc/release_notes.rst`:
   written from the flow's own extraction (7% more wire capacitance than the
   sign-off's).
 
-`signoff/pending` is empty. The open items, what was not run and what is an
-estimate are listed in `doc/release_notes.rst`. The verdict lines are in
+`signoff/pending` lists both misses with their figures and causes: the
+top's `sdc` item and the top's three Liberty views. The open items, what
+was not run and what is an estimate are listed in `doc/release_notes.rst`. The verdict lines are in
 `runs/signoff_excerpts.rst`, and every run in `runs/index.rst`.
 
 **RTL freeze** was declared at commit `a0ff754`. The filter fix (commit
