@@ -128,7 +128,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
   (`make scan-sim`);
 - `signoff run --early` on both levels (`make early`).
 
-A clean-clone run of `.ci/run` at commit `19cb5d7` passed in 27 minutes, beside a sign-off run.
+A clean-clone run of `.ci/run` at commit `8f79422` passed in 33 minutes, with an empty HOME.
 
 `make port` and `make top` take both levels to routed databases, GDS and
 hand-off views (about 5 minutes together). `make signoff` builds both levels
