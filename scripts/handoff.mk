@@ -108,15 +108,16 @@ TOP_TYPICAL_LIBS    = $(foreach vt,R L,$(wildcard $(HANDOFF_PLATFORM)/lib/NLDM/a
 handoff-top-work:
 	@mkdir -p $(HANDOFF_TOP_WORK)/views $(HANDOFF_LOGS)
 	@if [ "$(abspath $(HANDOFF_TOP_WORK))" != "$(abspath $(HANDOFF_TOP_BUILD))" ]; then \
-	  for file in 6_final.odb 6_final.gds; do ln -sfn $(abspath $(HANDOFF_TOP_BUILD))/$$file $(HANDOFF_TOP_WORK)/$$file; done; \
+	  for file in 6_final.odb 6_final.def 6_final.gds; do ln -sfn $(abspath $(HANDOFF_TOP_BUILD))/$$file $(HANDOFF_TOP_WORK)/$$file; done; \
 	fi
 
 $(addprefix $(HANDOFF_TOP_WORK)/views/aladfar_acq,.lef .v .spef .gds _slow.lib _fast.lib) &: $(HANDOFF_TOP_DB) | handoff-top-work
 	+$(TOP_FLOW) views-top
 
-# The top's view step writes the slow and fast corners only, so the typical
-# one is written here by the same script, in a session of its own.
-$(HANDOFF_TOP_WORK)/views/aladfar_acq_typical.lib: $(HANDOFF_TOP_DB) $(call port_view,acq_port_typical.lib) | handoff-top-work
+# The typical view is written here by the same script, in a session of its
+# own, on the SPEF of the view step's extraction.
+$(HANDOFF_TOP_WORK)/views/aladfar_acq_typical.lib: $(HANDOFF_TOP_DB) $(call port_view,acq_port_typical.lib) \
+  $(HANDOFF_TOP_WORK)/views/aladfar_acq.spef | handoff-top-work
 	env WRITE_VIEWS=1 VIEW_ROLE=typical VIEW_LIB_FILES="$(strip $(TOP_TYPICAL_LIBS))" \
 	  LOAD_DB=$(HANDOFF_TOP_WORK)/6_final.odb $(TOP_FLOW) script-top SCRIPT=flow/aladfar_acq/views.tcl \
 	  > $(HANDOFF_LOGS)/views_typical_aladfar_acq.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/views_typical_aladfar_acq.log; exit 1; }

@@ -13,7 +13,7 @@ TOP_STAGE   = cd $(CURDIR) && env $(if $(2),-u LOAD_NETLIST LOAD_DB=$(2),LOAD_NE
               $(TOP_TIMER) -o $(TOP_BUILD)/logs/$(1).time \
               $(TOP_PNR) -log $(TOP_BUILD)/logs/$(1).log $(TOP_SCRIPTS)/$(1).tcl
 
-.PHONY: views-top power-sources-top standin-top synth-top floorplan-top place-top groute-top pictures-top script-top \
+.PHONY: views-top extract-top power-sources-top standin-top synth-top floorplan-top place-top groute-top pictures-top script-top \
         cts-top route-top finish-top gds-top back-end-top
 
 # ----------------------------------------------------------------------------
@@ -92,10 +92,12 @@ gds-top:
 	@grep -E "ERROR|Error|missing" $(TOP_BUILD)/logs/gds.log || true
 	test -s $(TOP_BUILD)/6_final.gds
 
-# Hand-off views of the routed top: LEF, netlist and SPEF from the slow
-# session, Liberty one corner a session, and the sign-off modes' SDC.
-views-top:
-	mkdir -p $(TOP_BUILD)/views
+# Hand-off views of the routed top: the SPEF from the extraction step, LEF
+# and netlist from the slow session, Liberty one corner a session on that
+# SPEF, and the sign-off modes' SDC.
+VIEW_SPEF = $(TOP_BUILD)/views/aladfar_acq.spef
+export VIEW_SPEF
+views-top: extract-top
 	cd $(CURDIR) && env WRITE_VIEWS=1 VIEW_ROLE=slow VIEW_LIB_FILES="$(LIB_FILES)" LOAD_DB=$(TOP_BUILD)/6_final.odb \
 	  $(TOP_PNR) -log $(TOP_BUILD)/logs/views_slow.log $(TOP_SCRIPTS)/views.tcl
 	cd $(CURDIR) && env WRITE_VIEWS=1 VIEW_ROLE=fast VIEW_LIB_FILES="$(LIB_FILES_FF)" LOAD_DB=$(TOP_BUILD)/6_final.odb \
@@ -104,6 +106,16 @@ views-top:
 	  $(TOP_PNR) -log $(TOP_BUILD)/logs/views_typical.log $(TOP_SCRIPTS)/views.tcl
 	cp constraints/aladfar_acq/*.sdc $(TOP_BUILD)/views/
 	cp $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/views/aladfar_acq.gds
+
+# parasitics of the routed top, in OpenROAD on the final DEF
+extract-top: export EXTRACT_DEF = $(TOP_BUILD)/6_final.def
+extract-top: export EXTRACT_SPEF = $(VIEW_SPEF)
+extract-top: export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+extract-top:
+	mkdir -p $(TOP_BUILD)/views $(TOP_BUILD)/logs
+	rm -f $(VIEW_SPEF)
+	cd $(CURDIR) && $(TOP_VIEWER) -log $(TOP_BUILD)/logs/extract.log $(TOP_SCRIPTS)/extract.tcl
+	@grep -q "extract: $(VIEW_SPEF) written" $(TOP_BUILD)/logs/extract.log
 
 # pictures from the stage's DEF
 pictures-top: export PICTURE_DEF = $(TOP_BUILD)/$(PICTURE).def

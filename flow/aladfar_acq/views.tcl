@@ -52,9 +52,8 @@ if {$role eq "slow"} {
   write_verilog -remove_cells {FILLER* TAPCELL*} $dir/views/aladfar_acq.v
 }
 
-eval [setting TOP_EXTRACT_CMD]
-if {$role eq "slow"} {
-  write_spef $dir/views/aladfar_acq.spef
-}
+# Parasitics of the extraction step (extract.tcl), which the hand-off SPEF
+# is as well.
+read_spef [setting VIEW_SPEF]
 write_timing_model -library_name aladfar_acq_$role $dir/views/aladfar_acq_$role.lib
 puts "views: $role view of aladfar_acq written"
