@@ -355,17 +355,29 @@ arcs timed on the routed level with the sign-off SPEF. An arc may differ by
 inside the uncertainty that every clock carries. The results are given in
 *Hand-off view checks*.
 
-On the release layouts (run H1, P12 and T17) the LEF, GDS and SDC checks
-passed at both levels, and the partition's Liberty views passed at every
-corner, the largest difference being 6.1 ps at SS. The top's Liberty views
-missed on 5 of 20 arcs at SS, 6 at TT and 7 at FF, by up to 28.0 ps, on
-the setup and hold of ``s_axis_tdata`` (``clk_core``) and of the scan
-inputs (``scan_clk``). The top's views are written from the flow's own
-extraction, which on T16 held 7% more wire capacitance than the
-sign-off's; a view written from the sign-off's SPEF gave the layout's arcs
-to within 0.1 ps. Until the views are written that way, the chip should
-allow for these differences at the top's MAC and scan inputs, or time the
-block flat from ``aladfar_acq.v`` and its SPEF.
+The top's views are written on an extraction of the final DEF with the
+sign-off's rules and via resistances, which is also the top's hand-off SPEF
+and equals the sign-off's SPEF of T17 (115.1 pF of wire capacitance). The
+partition's views and SPEF come from the flow's own extraction, which holds
+8.8% more wire capacitance than the sign-off's (64.2 against 59.0 pF on
+P12), and its views still lie within the tolerance.
+
+On the release layouts (P12 and T17) every check passed at both levels in
+runs H2 and H3. The largest Liberty differences are given in the following
+table.
+
+=========== ======= ======= =======
+Level       SS (ps) TT (ps) FF (ps)
+=========== ======= ======= =======
+acq_port    6.1     3.5     2.9
+aladfar_acq 13.5    9.7     7.4
+=========== ======= ======= =======
+
+The top's largest difference is the minimum clock to output of
+``s_axis_tready``, where the view is 13.5 ps early at SS. It is the same on
+the hand-off SPEF, so it lies in the timing model and not in the parasitics.
+The earlier views of the top, written on the flow's own extraction (7% more
+wire capacitance), missed on up to 7 of 20 arcs by up to 28.0 ps (run H1).
 
 7 Estimates resting on the SRAM model
 =====================================
