@@ -34,7 +34,7 @@ can absorb. A minor case has a local fix.
 
 The cases, their fixes and the runs that cover them are listed in the
 following table. Testbench runs are those of the top-level testbench, which
-the release sign-off runs S5 and S7 run in their bench check, and the unit
+the release sign-off runs S8 and S9 run in their bench check, and the unit
 benches run in ``make ci``. The last column gives the result of the cover at
 the release commit, with the run that gave it.
 
@@ -150,7 +150,7 @@ the release commit, with the run that gave it.
      - first global route of the top
      - spine centre uses 19.6% of its M4 and M6 tracks (run T4); the top
        of T17 routes with no overflow and no router violation, and the
-       sign-off's routing check passes (S7)
+       sign-off's routing check passes (S9)
    * - R10
      - The rate was compared only when a filter finished. An INIT that
        reached an idle port never switched the mux, and a switch started at
@@ -159,7 +159,7 @@ the release commit, with the run that gave it.
      - The rate is compared when an INIT reaches an idle port and after the
        seed and response of a burst have left.
      - ``+test=rate_change``
-     - passes (S7); no rate mux phase under 470 ps, 471.0 ps at every
+     - passes (S9); no rate mux phase under 470 ps, 471.0 ps at every
        mux (``make rate-change``)
    * - R11
      - Two 16.72 x 84 um macros do not stack in a 157 um die. Side by side
@@ -173,7 +173,7 @@ the release commit, with the run that gave it.
      - floorplan check script, first global route of the top
      - floorplan check passes (P12); the channel mouths overflowed in T4
        and were cleared in T5; the top of T17 routes with no overflow
-       (S7)
+       (S9)
    * - R12
      - 585 north pins at two M5 tracks need 56.2 um of the 60 um edge, and
        the stock M5 straps block about 250 of its 1,250 tracks. The first
@@ -184,7 +184,7 @@ the release commit, with the run that gave it.
        ``rx_sob`` with its lane.
      - floorplan check script, partition's IR drop, ``+test=lanes``
      - floorplan check passes (P12); the partition's static drop is 0.33%
-       (S5); ``+test=lanes`` passes (S7)
+       (S8); ``+test=lanes`` passes (S9)
    * - R13
      - A clock gate opened from a registered ``rx_sob`` closes the input
        register in the marked cycle itself, so symbol 0 is lost.

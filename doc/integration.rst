@@ -49,10 +49,11 @@ The clock, layout and timing figures are those of the routed layouts P12
 the routed clock, layout and cell report R4 and the flat timing F3 on the
 flow's netlists and extracted wires, both made at commit 3cd0aed, and from
 the sign-off's slack and electrical checks Q10. The power and static-drop
-figures come from the release runs S5 and S7, and the scan chain lengths
+figures come from the release runs S5 and S7 of release 1.0, which S8 and S9
+repeat on the same layouts, and the scan chain lengths
 from the placed netlist of T16 (T17's top chains have the same lengths in
 ``make scan-sim``). The comparison of the views with the layout is the
-hand-off check of section 6.3 (run H1). The figures that come from the
+hand-off check of section 6.3 (runs H2 and H3). The figures that come from the
 specification or the constraints are fixed.
 
 2 Clocks

@@ -94,6 +94,15 @@ F1  both        8e0b6c8  ``make flat``                              two listed m
 R2  both        706c2f2  ``make reports``                           PASS               ``P12_T16_port_clock_rebuild.rst``
 F2  both        706c2f2  ``make flat FLAT_SOURCE=flow``             PASS               ``P12_T16_port_clock_rebuild.rst``
 R3  both        865087f  ``make cell-classes``                      PASS               design specification, 8.5
+Q12 aladfar_acq 8fe4370  ``--only parasitics`` on T17               PASS               ``H1_H2_top_view_extraction.rst``
+H2  both        4797686  ``make handoff-checks`` on P12 and T17     PASS               ``H1_H2_top_view_extraction.rst``
+S8  acq_port    8fe4370  ``make release`` (clean clone)             SIGNOFF PASS       ``signoff_excerpts.rst``
+Q13 aladfar_acq 0508138  ``--only sdc`` on T17                      stopped, no result ``signoff_excerpts.rst``
+S9  aladfar_acq 0508138  ``signoff run ... --release`` after S8     SIGNOFF PASS       ``signoff_excerpts.rst``
+Q14 both        0508138  ``--only lock`` in the release clone       PASS               ``signoff_excerpts.rst``
+R6  both        0508138  ``make scan-sim xsim reports``, clone      PASS               ``doc/reports``
+F6  both        0508138  ``make flat`` in the release clone         PASS               ``doc/reports``
+H3  both        0508138  ``make handoff-checks`` in the clone       PASS               ``signoff_excerpts.rst``
 === =========== ======== ========================================== ================== ==================================
 
 R1 reads the flow's routed databases of P7 and T10, F1 the sign-off
@@ -108,6 +117,15 @@ top was rebuilt there (T17, equal to the project's build of T17), and S7
 and the own checks R5, F4 and H1 followed in the same clone, with the
 partition of S5. P8 was built on the RTL ahead of the filter fix,
 on a branch whose commit is kept; P12 is the same tree on the current RTL.
+
+S8 ran through ``make release`` in a clean clone of 8fe4370, which built
+P12 and T17 again (equal to the earlier builds in every committed report).
+Once S8 had its verdict, the release was stopped and the clone moved on to
+0508138, which changes the top's view scripts and ``signoff/pending`` and
+nothing that the layouts or the partition's run read. S9, Q14 and the own
+checks R6, F6 and H3 ran there, as ``make release`` runs them after the
+partition. Q12 and H2 ran in the project's build on copies of the clone's
+layouts.
 
 2 Records
 =========
@@ -129,4 +147,5 @@ on a branch whose commit is kept; P12 is the same tree on the current RTL.
 - ``P12_T16_port_clock_rebuild.rst``: the port-clock fix on the current filter,
   shift outputs from the scan_clk pin, flat port skew by domain.
 - ``S6_T17_top_grid_slivers.rst``: M7 slivers of the top's grid broke a via rule.
+- ``H1_H2_top_view_extraction.rst``: the top's Liberty views on the sign-off's extraction.
 - ``signoff_excerpts.rst``: verdict lines of the sign-off runs.

@@ -312,3 +312,80 @@ back on the mean arrival (commit 19cb5d7), in the project's build. It was
 stopped after 62 minutes in its timing audit, before it gave a verdict, to
 land the session. The sdc item that failed in S7 is therefore not yet
 judged on 19cb5d7.
+
+9 Runs after release 1.0
+========================
+
+S8 ran through ``make release`` in a clean clone of commit 8fe4370, which
+built both levels first. ``signoff run signoff/acq_port.toml --release``::
+
+    PASS  slack        51 of 51 items passed, 478 s
+    PASS  drc          3 of 3 items passed, 1590 s
+    PASS  ir           2 of 2 items passed, 2189 s
+    PASS  mutants      2 of 2 items passed, 2222 s
+    PASS  constrained  26 of 26 items passed, 8790 s
+    PASS  clocks       21 of 21 items passed, 8791 s
+    PASS  sdc          32 of 32 items passed, 8793 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_acq_period=800 bench_seed_latency=752 synth_cells=38206 die_area_um2=10229
+             core_area_um2=10048 cell_area_um2=6856.6 wire_length_um=3.3097e+05 power_mw=18.383
+             period_ns=0.94118 setup_slack_ns=0.010923 hold_slack_ns=0.007499 ...
+    SIGNOFF PASS acq_port: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+The lock check found no locked files beside the clone and was not
+applicable. Q14, ``--only lock`` at both levels in the same clone at
+commit 0508138 once the locked files were reachable::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    SIGNOFF PARTIAL acq_port (not signed off): 1 passed; ...
+    PASS  lock         2 of 2 items passed, 0 s
+    SIGNOFF PARTIAL aladfar_acq (not signed off): 1 passed; ...
+
+Q12, ``--only parasitics`` on the top of T17 in the project's build, gave
+the sign-off's SPEF against which the new view extraction was compared
+(record ``H1_H2_top_view_extraction.rst``). Q13, ``--only sdc`` on the
+top at commit 0508138 in the project's build, was stopped after 65 minutes
+in its timing audit, before a verdict, to leave the cores to S9.
+
+H3, ``make handoff-checks`` in the release clone at commit 0508138::
+
+    RESULT liberty acq_port SS PASS 16 arcs, 0 outside tolerance, largest difference 6.1 ps
+    RESULT liberty acq_port TT PASS 16 arcs, 0 outside tolerance, largest difference 3.5 ps
+    RESULT liberty acq_port FF PASS 16 arcs, 0 outside tolerance, largest difference 2.9 ps
+    RESULT liberty aladfar_acq SS PASS 20 arcs, 0 outside tolerance, largest difference 13.5 ps
+    RESULT liberty aladfar_acq TT PASS 20 arcs, 0 outside tolerance, largest difference 9.7 ps
+    RESULT liberty aladfar_acq FF PASS 20 arcs, 0 outside tolerance, largest difference 7.4 ps
+
+The LEF against GDS and the SDC read-back passed at both levels, and each
+refusal failed as it must.
+
+S9, ``signoff run signoff/aladfar_acq.toml --release`` on the top of T17
+in the same clone at commit 0508138, after S8, in 3 hours 22 minutes::
+
+    PASS  bench        32 of 32 items passed, 232 s
+    PASS  gatesim      24 of 24 items passed, 604 s
+    PASS  rtl          7 of 7 items passed, 635 s
+    PASS  lvs          7 of 7 items passed, 2163 s
+    PASS  power        20 of 20 items passed, 2319 s
+    PASS  crossings    8 of 8 items passed, 2701 s
+    PASS  mutants      2 of 2 items passed, 2888 s
+    PASS  macros       11 of 11 items passed, 3284 s
+    PASS  electrical   19 of 19 items passed, 3515 s
+    PASS  slack        60 of 60 items passed, 3517 s
+    PASS  ir           2 of 2 items passed, 3833 s
+    PASS  drc          3 of 3 items passed, 4623 s
+    PASS  exceptions   3 of 3 items passed, 11209 s
+    PASS  clocks       15 of 15 items passed, 11210 s
+    PASS  constrained  26 of 26 items passed, 11213 s
+    PASS  sdc          46 of 46 items passed, 11231 s
+    PASS  routing      6 of 6 items passed, 12039 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_acq_period=800 bench_seed_latency=752 synth_cells=19428 die_area_um2=1.4742e+05
+             core_area_um2=1.4445e+05 cell_area_um2=4727.2 wire_length_um=6.853e+05 power_mw=186.45
+             period_ns=0.94118 setup_slack_ns=0.036498 hold_slack_ns=0.009619 timed_endpoints=55786
+             exceptions=16 excepted_endpoints=104 max_delays_ns=2.8235
+    SIGNOFF PASS aladfar_acq: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The sdc item that failed in S7, the functional outputs' budgets in scan
+shift, passes with the budgets on the mean arrival (commit 19cb5d7).

@@ -21,41 +21,33 @@ SRAMs in olive at the ends. Fill and taps are left out.
 
 ## Status
 
-Release 1.0 is commit `3cd0aed`. **The design is not signed off.** Its sign-off ran from a clean clone with
-the sign-off's release bars (`make release`): the partition's whole run S5
-at commit `c2cc7c4`, whose partition inputs are those of the release
-commit, and the top's whole run S7 at the release commit, in the same clone
-after a fix of the top's grid (the first top run, S6, failed its drc check
-on two via enclosures; record `runs/S6_T17_top_grid_slivers.rst`).
+Release 1.0.1 is commit `0508138` (tag `release-1.0.1`), and **it is signed
+off at both levels** (S8, S9). It fixes the two
+items that release 1.0 (commit `3cd0aed`) left open: the top's scan-shift
+output budgets, which the sign-off's sdc check failed in S7, and the top's
+Liberty views, which missed the hand-off check in H1. Its sign-off ran from
+a clean clone with the sign-off's release bars (`make release`): the
+partition's whole run S8 at commit `8fe4370`, whose inputs are those of
+the release commit, then the top's whole run S9 and the own checks at the
+release commit in the same clone.
 
 | Level | Run | Verdict |
 |---|---|---|
-| `acq_port` | S5, `signoff run signoff/acq_port.toml --release` | **SIGNOFF PASS**, 28 checks passed |
-| `aladfar_acq` | S7, `signoff run signoff/aladfar_acq.toml --release` | SIGNOFF FAIL, 29 checks passed, sdc failed on the shift-mode output budgets |
+| `acq_port` | S8, `signoff run signoff/acq_port.toml --release` | **SIGNOFF PASS**, 27 checks passed |
+| `aladfar_acq` | S9, `signoff run signoff/aladfar_acq.toml --release` | **SIGNOFF PASS**, 29 checks passed |
+
+The lock check found no locked files beside the clone and stands as not
+applicable in both runs. A run of the lock check alone in the same clone
+at the release commit passed at both levels (Q14).
 
 Every own check passed in the release clone: the scan shift simulation
 of every chain, the four-state run, the routed clock and layout reports
-(R5), the placed cells by class and the flat timing across both levels
-(F4). The hand-off views were built with their manifest; the LEF, GDS and
-SDC checks pass at both levels, and the Liberty check passes at the
-partition and misses at the top (H1).
+with the placed cells by class (R6), the flat timing across both levels
+(F6), and the hand-off views with their manifest and checks (H3). The
+LEF, GDS, Liberty and SDC checks pass at both levels.
 
-Open, with figures and causes in `doc/release_notes.rst`:
-
-- The top's sdc check failed because the scan-shift budgets of the
-  functional outputs counted from the `scan_clk` pin, while the sign-off
-  reads every budget against the mean register arrival (633 ps later at
-  SS). Commit `19cb5d7` counts them from the mean arrival again; no whole
-  top run has been made on it, and a run of the sdc check alone (Q11) was
-  stopped before its verdict.
-- The top's Liberty views differ from the routed top by up to 28 ps on the
-  setup and hold of its `clk_core` and `scan_clk` inputs, because they are
-  written from the flow's own extraction (7% more wire capacitance than the
-  sign-off's).
-
-`signoff/pending` lists both misses with their figures and causes: the
-top's `sdc` item and the top's three Liberty views. The open items, what
-was not run and what is an estimate are listed in `doc/release_notes.rst`. The verdict lines are in
+`signoff/pending` is empty. What was not run and what is an estimate are
+listed in `doc/release_notes.rst`. The verdict lines are in
 `runs/signoff_excerpts.rst`, and every run in `runs/index.rst`.
 
 **RTL freeze** was declared at commit `a0ff754`. The filter fix (commit
@@ -65,39 +57,38 @@ failing variance sweep.
 ## Targets and measured results
 
 Figures come from the runs named in the last column, all on the layouts of
-P12 (partition) and T17 (top) of release 1.0. Their commits are given in
-`runs/index.rst`: S5 ran at `c2cc7c4`, and S7, R5, F4 and H1 at `3cd0aed`,
-in the same clone. Timing is at
-the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 3% setup uncertainty,
-hold at every corner, on extracted wires.
+P12 (partition) and T17 (top). S8 ran at `8fe4370`, and S9, R6, F6 and H3
+at `0508138`, in the same clone (`runs/index.rst`). Timing is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and 3% setup uncertainty, hold at
+every corner, on extracted wires.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0625 GHz (941.18 ps) | setup: partition +10.9 ps, top +36.5 ps, flat +24.2 ps | S5, S7, F4 |
-| Hold | no violation, 8 ps uncertainty, SS and FF | partition +7.5 ps, top +9.6 ps, flat +8.2 ps | S5, S7, F4 |
-| Insertion delay | at most 600 ps from the block pin, muxes included | clk_core 365.2 ps across both levels; port clocks 269.8 ps from the top pin | F4 |
-| Skew | 80 ps per port domain | 44.8 ps at SS and 42.1 ps at FF in the partition; 45.2 ps flat from the top pins; select registers of the rate mux 0.7 ps | R5, F4 |
-| Skew | 100 ps on clk_core across the hierarchy | 42.8 ps at SS, 37.9 ps at FF over 9,321 pins | F4 |
-| Seed latency | at most 800 port cycles | 752 | S7 bench, `FIGURE seed_latency` |
-| Acquisition period (shortest grant) | 800 port cycles | 800 sustained on all eight ports | S7 bench, `FIGURE acq_period` |
+| Clock | 1.0625 GHz (941.18 ps) | setup: partition +10.9 ps, top +36.5 ps, flat +24.2 ps | S8, S9, F6 |
+| Hold | no violation, 8 ps uncertainty, SS and FF | partition +7.5 ps, top +9.6 ps, flat +8.5 ps; flat +1.3 ps at the seed outputs in scan shift | S8, S9, F6 |
+| Insertion delay | at most 600 ps from the block pin, muxes included | clk_core 365.2 ps across both levels; port clocks 269.8 ps from the top pin | F6 |
+| Skew | 80 ps per port domain | 44.8 ps at SS and 42.1 ps at FF in the partition; 45.2 ps flat from the top pins; select registers of the rate mux 0.7 ps | R6, F6 |
+| Skew | 100 ps on clk_core across the hierarchy | 42.8 ps at SS, 37.9 ps at FF | F6 |
+| Seed latency | at most 800 port cycles | 752 | S9 bench, `FIGURE seed_latency` |
+| Acquisition period (shortest grant) | 800 port cycles | 800 sustained on all eight ports | S9 bench, `FIGURE acq_period` |
 | Rate mux output | no pulse under 470 ps | shortest phase 471.0 ps at every mux, 112 seeds matched | `make rate-change` at `f72c106` |
 | Filter covariance | every variance positive (design review R8) | smallest diagonal 43 before the floor over 2,001 bursts | `python3 -m model.sweep 667` |
 | Multipliers per filter (`N_MUL`) | 6 to 8 | 7, slot 46 of 48 cycles (6 need 51) | `python3 -m model.schedule --check` |
-| Partition cells | 48,000 at most | 38,206 synthesized, 46,190 placed (3,088 hold buffers) | S5, R5 |
-| Top own cells | 32,000 at most | 19,428 synthesized, 33,324 placed with 5,829 port buffers; 402,844 placed over both levels | S7, R5 |
-| SLVT share | at most 25% of cells | partition 16.2%, top 0%, whole design 14.8% | R5 |
-| Partition outline | goal 10,420 um2 | 77.0 x 132.8 um (10,229 um2), 58.3% at the floorplan | S5, R5 |
-| Die outline | goal 149,800 um2, 4:1 | 766.9 x 192.2 um (147,420 um2, 3.99:1) | S7 |
-| Channels | at most 12 um | widest 11.97 um | R5 |
-| Routing layers | partition M1-M5, top M1-M7, a third of M7 kept | as specified; 33.35% of the M7 tracks in stripes, no top wire on them | R5 |
-| North-edge pin order | per port in port order | 4,680 north pins in 56 runs, no fault; committed in `doc/reports/north_pins.csv` | R5, `make north-pins` |
+| Partition cells | 48,000 at most | 38,206 synthesized, 46,190 placed (3,088 hold buffers) | S8, R6 |
+| Top own cells | 32,000 at most | 19,428 synthesized, 33,324 placed with 5,829 port buffers; 402,844 placed over both levels | S9, R6 |
+| SLVT share | at most 25% of cells | partition 16.2%, top 0%, whole design 14.8% | R6 |
+| Partition outline | goal 10,420 um2 | 77.0 x 132.8 um (10,229 um2), 58.3% at the floorplan | S8, R6 |
+| Die outline | goal 149,800 um2, 4:1 | 766.9 x 192.2 um (147,420 um2, 3.99:1) | S9 |
+| Channels | at most 12 um | widest 11.97 um | R6 |
+| Routing layers | partition M1-M5, top M1-M7, a third of M7 kept | as specified; 33.35% of the M7 tracks in stripes, no top wire on them | R6 |
+| North-edge pin order | per port in port order | 4,680 north pins in 56 runs, no fault; committed in `doc/reports/north_pins.csv` | R6, `make north-pins` |
 | Scan chains | every chain shifts through | partition 1,980, 1,980, 1,979 and 418 flops; top 1,474, 1,474, 1,474 and 1,473; every functional input toggling | `make scan-sim` in the release clone |
 | Unknowns after reset | no control output unknown | none, from three random starts | `make xsim` in the release clone |
-| Static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition 0.33%; top 1.34% on the worse rail | S5, S7 |
-| Power | (no limit) | partition 18.4 mW on the sustained workload; whole block 186.4 mW, 12 mW of it the SRAMs' fixed estimate | S5, S7 |
-| Mutants | 85% of 30, 70% of 20 in control logic | partition 86.7% and 85%; top 90% and 85% | S5, S7 |
-| Coverage | 90% of lines and branches | partition 98.5% and 95.6%; top 98.4% and 96.0% | S5, S7 |
-| Hand-off views | LEF, GDS, Liberty at three corners, netlist, SPEF, SDC | built with a manifest; LEF against GDS and SDC read-back pass at both levels; Liberty passes at the partition and misses at the top (5 to 7 arcs a corner, up to 28 ps) | H1 |
+| Static IR drop | 3% per rail: 1.0% partition, 2.0% top | partition 0.33%; top 1.34% on the worse rail | S8, S9 |
+| Power | (no limit) | partition 18.4 mW on the sustained workload; whole block 186.4 mW, 12 mW of it the SRAMs' fixed estimate | S8, S9 |
+| Mutants | 85% of 30, 70% of 20 in control logic | partition 86.7% and 85%; top 90% and 85% | S8, S9 |
+| Coverage | 90% of lines and branches | partition 98.5% and 95.6%; top 98.4% and 96.0% | S8, S9 |
+| Hand-off views | LEF, GDS, Liberty at three corners, netlist, SPEF, SDC | built with a manifest; LEF against GDS, Liberty (largest difference 6.1 ps in the partition, 13.5 ps at the top) and SDC read-back pass at both levels | H3 |
 
 ## Building and testing
 
@@ -128,7 +119,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
   (`make scan-sim`);
 - `signoff run --early` on both levels (`make early`).
 
-A clean-clone run of `.ci/run` at commit `8f79422` passed in 33 minutes, with an empty HOME.
+Clean-clone runs of `.ci/run` with an empty HOME passed at commit `0508138` (65 minutes) and at commit `4673277` (53 minutes).
 
 `make port` and `make top` take both levels to routed databases, GDS and
 hand-off views (about 5 minutes together). `make signoff` builds both levels
@@ -138,7 +129,7 @@ four-state run, the routed clock and layout reports with the placed cells by
 class (`make reports`, committed in `doc/reports`) and flat timing of the
 top with all eight partitions (`make flat`). `make release` is `make
 signoff` with the sign-off's release bars, followed by the hand-off views and
-their checks. A whole run of both levels takes about two hours. Each own
+their checks. The whole runs took 2.5 hours for the partition (S8) and 3.4 hours for the top (S9). Each own
 check runs through `scripts/own_check.sh`, which lets a failing check pass
 only while it stands in `signoff/pending`, and each has a refusal target
 that feeds it a bad input. `SIGNOFF_FLAGS=--record` renews
@@ -161,8 +152,8 @@ targets. Build results go to `build/`, which is not part of the repository.
   scan, reset and rate-change runs.
 - `doc/design_review.rst`: review cases, their fixes and the runs that cover them.
 - `doc/integration.rst`: notes and hand-off views for chip integration.
-- `doc/release_notes.rst`: what release 1.0 contains and what is open.
-- `doc/reports/`: the routed clock report, flat timing, cells by unit and the
+- `doc/release_notes.rst`: what release 1.0.1 contains, what is open, and what release 1.0 left open.
+- `doc/reports/`: the routed clock report, flat timing, hand-off checks, cells by unit and the
   north-edge pin order.
 - `constraints/README.rst`: clocks, modes and port budgets of both levels.
 - `tools/README.rst`: the implementation tools, their versions and which step each runs.
