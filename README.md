@@ -46,6 +46,19 @@ with the placed cells by class (R6), the flat timing across both levels
 (F6), and the hand-off views with their manifest and checks (H3). The
 LEF, GDS, Liberty and SDC checks pass at both levels.
 
+Closed: both levels' sign-off with the release bars, every own check, the
+hand-off views and their checks, and the two items that release 1.0 left
+open. Open, without failing a check (details in `doc/release_notes.rst`):
+
+- six top mutants survive, since their equivalence proof was stopped for
+  memory (S9); the bars of 85% and 70% are met;
+- the partition's views and SPEF come from the flow's own extraction (8.8%
+  more wire capacitance than the sign-off's), and pass the hand-off check;
+- a port clock that stops for good before the port takes its first message
+  stops every port, a case the interface description excludes;
+- the filter can give a negative variance with `cfg_r` at 64 or below;
+- continuous integration takes 53 to 65 minutes against its 20-minute aim.
+
 `signoff/pending` is empty. What was not run and what is an estimate are
 listed in `doc/release_notes.rst`. The verdict lines are in
 `runs/signoff_excerpts.rst`, and every run in `runs/index.rst`.
