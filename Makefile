@@ -11,6 +11,7 @@ include flow/flow.mk
 include scripts/reports.mk
 include scripts/flat.mk
 include scripts/handoff.mk
+include eco/eco1.mk
 
 OWN          := scripts/own_check.sh
 TOP_MAKE     := $(MAKE) --no-print-directory -f flow/aladfar_acq/top.mk
@@ -146,22 +147,35 @@ signoff-top:
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-runs layouts release
+# What ships is the partition and the top after ECO 1; release 1.0.1's top
+# is built as the ECO's start, and its own whole run is signoff-release.
 signoff-runs:
 	status=0; \
 	$(SIGNOFF) signoff/acq_port.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) signoff/aladfar_acq.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) signoff/aladfar_acq_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
-# Both levels to GDS and their routed views; on a built tree only what
-# changed is redone.
+# Both levels to GDS and their routed views, then the ECO on the top; on a
+# built tree only what changed is redone.
 layouts:
 	$(MAKE) --no-print-directory port
 	$(MAKE) --no-print-directory top
+	$(MAKE) --no-print-directory eco1
 
 signoff: layouts
 	status=0; \
-	for target in signoff-runs scan-sim xsim reports flat; do \
+	for target in signoff-runs eco1-own; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# release 1.0.1: the whole run of its top and the own checks on its layout
+.PHONY: signoff-release
+signoff-release:
+	status=0; \
+	$(SIGNOFF) signoff/aladfar_acq.toml $(SIGNOFF_FLAGS) || status=1; \
+	for target in scan-sim xsim reports flat; do \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff-release: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -208,18 +222,20 @@ scan-sim:
 # Unknowns after reset, RTL from an all-unknown start
 # ----------------------------------------------------------------------------
 XPROP_WORK        := build/ownchecks/xprop
-XPROP_SOURCES     := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/AO22x2_ASAP7_75t_R.sv tb/models/INVx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv \
-                     tests/xprop/xprop_tb.sv
+XPROP_DESIGN      := design.json
+XPROP_STATUS_TX   := rtl/top/status_tx.sv
+XPROP_MODELS      := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/AO22x2_ASAP7_75t_R.sv tb/models/INVx1_ASAP7_75t_R.sv
+XPROP_SOURCES     := $(XPROP_MODELS) tb/models/fakeram_256x128.sv tests/xprop/xprop_tb.sv
 XPROP_SEEDS       ?= 1 2 3
 
 # The broken copy drops the reset of the status queue count, so m_axis_tvalid
 # stays unknown and the bench must fail.
 xsim:
 	@mkdir -p $(XPROP_WORK)/broken
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(XPROP_WORK)/rtl.f
+	python3 -c 'import json; print("\n".join(json.load(open("$(XPROP_DESIGN)"))["files"]))' > $(XPROP_WORK)/rtl.f
 	printf '%s\n' $(XPROP_SOURCES) >> $(XPROP_WORK)/rtl.f
 	$(OWN) xsim_rtl bash -c '$(foreach seed,$(XPROP_SEEDS),$(call SIM_FOUR_STATE,$(XPROP_WORK)/rtl.f,xprop_tb,$(seed)) &&) true'
-	sed '/^ *count *<= .0;/d' rtl/top/status_tx.sv > $(XPROP_WORK)/broken/status_tx.sv
-	! cmp -s rtl/top/status_tx.sv $(XPROP_WORK)/broken/status_tx.sv
-	sed 's#^rtl/top/status_tx.sv$$#$(XPROP_WORK)/broken/status_tx.sv#' $(XPROP_WORK)/rtl.f > $(XPROP_WORK)/broken.f
+	sed '/^ *count *<= .0;/d' $(XPROP_STATUS_TX) > $(XPROP_WORK)/broken/status_tx.sv
+	! cmp -s $(XPROP_STATUS_TX) $(XPROP_WORK)/broken/status_tx.sv
+	sed 's#^$(XPROP_STATUS_TX)$$#$(XPROP_WORK)/broken/status_tx.sv#' $(XPROP_WORK)/rtl.f > $(XPROP_WORK)/broken.f
 	$(OWN) xsim_refuses bash -c '! $(call SIM_FOUR_STATE,$(XPROP_WORK)/broken.f,xprop_tb,1)'

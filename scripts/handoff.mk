@@ -16,8 +16,11 @@ HANDOFF_KLAYOUT_PY  ?= $(PYTHON_EXE)
 # that is missing there, or older than its database, is built by the flow's
 # own target in the work folder, which is the build folder unless another
 # is given (as for a build that must not be written).
+# The top that ships is release 1.1's, after ECO 1.
 HANDOFF_PORT_BUILD  ?= build/flow/acq_port
-HANDOFF_TOP_BUILD   ?= build/flow_top
+HANDOFF_TOP_BUILD   ?= build/eco1/flow_top
+HANDOFF_RUN_acq_port    ?= acq_port
+HANDOFF_RUN_aladfar_acq ?= aladfar_acq_eco1
 HANDOFF_PORT_WORK   ?= $(HANDOFF_PORT_BUILD)
 HANDOFF_TOP_WORK    ?= $(HANDOFF_TOP_BUILD)
 HANDOFF_SIGNOFF     ?= build/signoff
@@ -244,7 +247,7 @@ LIBERTY_WORK        := $(HANDOFF_CHECKS)/liberty
 LIBERTY             = $(PNR) scripts/check_liberty.tcl
 
 # $(call liberty_spef,LEVEL,ROLE): the sign-off run's SPEF of the corner, else the hand-off SPEF
-liberty_spef        = $(firstword $(wildcard $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(HANDOFF_CORNER_$(2)).spef) \
+liberty_spef        = $(firstword $(wildcard $(HANDOFF_SIGNOFF)/$(HANDOFF_RUN_$(1))/parasitics/$(HANDOFF_CORNER_$(2)).spef) \
                       $(HANDOFF_DIR)/$(1)/$(1).spef)
 liberty_common_env  = LIBCHECK_TECH_LEF=$(HANDOFF_TECH_LEF) LIBCHECK_TOP=$(1) LIBCHECK_CLOCKS="$(LIBERTY_CLOCKS_$(1))" \
                       LIBCHECK_ARCS="$(LIBERTY_ARCS_$(1))" LIBCHECK_LOAD=$(LIBERTY_LOAD) LIBCHECK_DERATE=$(LIBERTY_DERATE)

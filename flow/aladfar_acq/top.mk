@@ -130,3 +130,14 @@ script-top:
 drop-top: export DROP_DEF ?= $(TOP_BUILD)/6_final.def
 drop-top:
 	cd $(CURDIR) && $(TOP_VIEWER) -log $(TOP_BUILD)/logs/drop_$(notdir $(basename $(DROP_DEF))).log $(TOP_SCRIPTS)/drop.tcl
+
+# ----------------------------------------------------------------------------
+# Functional ECO on the released routed top (ECO_START) into TOP_BUILD, as
+# 6_final so that the GDS, extraction and view targets serve it unchanged
+# ----------------------------------------------------------------------------
+.PHONY: eco1-top
+eco1-top:
+	mkdir -p $(TOP_BUILD)/logs
+	$(call TOP_STAGE,eco1,$(ECO_START),CLOCK_TREE_BUILT=1 ECO_PATCH=$(ECO_PATCH) ECO_PREFIX=eco1_)
+	$(MAKE) -f $(TOP_SCRIPTS)/top.mk TOP_BUILD=$(TOP_BUILD) PICTURE=6_final pictures-top
+	$(MAKE) -f $(TOP_SCRIPTS)/top.mk TOP_BUILD=$(TOP_BUILD) gds-top
