@@ -11,6 +11,7 @@ include flow/flow.mk
 include scripts/reports.mk
 include scripts/flat.mk
 include scripts/handoff.mk
+include ci.mk
 include eco/eco1.mk
 
 OWN          := scripts/own_check.sh
@@ -190,7 +191,7 @@ release:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: function model unit bench-4state rate-change xsim flow-port flow-top north-pins scan-sim early
+ci: ci-lanes
 
 # ----------------------------------------------------------------------------
 # Scan shift through the placed netlists
