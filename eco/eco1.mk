@@ -43,6 +43,7 @@ eco1-patch: eco1-synth
 	  > $(ECO1_DIR)/logs/start_netlist.log 2>&1 || { tail -20 $(ECO1_DIR)/logs/start_netlist.log; exit 1; }
 	python3 scripts/eco_patch.py --old $(ECO1_START_V) --new $(ECO1_BUILD)/synth/synth.v --top aladfar_acq \
 	  --liberty $(ECO1_LIBERTY) --lef $(ECO1_LEFS) $(ECO1_SPLICES) --inserted 'p?[0-7]?_?scan_out\[[0-3]\]' \
+	  --force 'u_state_engine[.]u_req_tx[.]g_set.*[.]product.*' \
 	  --out $(ECO1_JSON) --report $(ECO1_DIR)/patch.rpt --named $(ECO1_DIR)/synth_named.v
 
 # ----------------------------------------------------------------------------

@@ -425,6 +425,8 @@ def main():
                         help="INSTANCE/PIN=REGISTER: the new cell's output stands for the old register's state")
     parser.add_argument("--inserted", action="append", default=[],
                         help="pattern of output ports that the layout adds or rewires (scan), not compared")
+    parser.add_argument("--force", action="append", default=[],
+                        help="pattern of endpoints whose new cone is copied even where simulation finds no change")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--words", type=int, default=16384)
     parser.add_argument("--seed", type=int, default=1)
@@ -580,12 +582,58 @@ def main():
             return None
         return old.instances[name][1].get(pin)
 
+    # Cones back to the cut points (registers, macros, ports, splices).
+    def cone_nets(netlist, net, stop):
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in stop:
+                continue
+            driver = netlist.driver.get(current)
+            if driver is None:
+                continue
+            name, pin = driver
+            master, pins = netlist.instances[name]
+            cell = netlist.cells.get(master)
+            if cell is None or cell["sequential"]:
+                continue
+            stack.extend(pins[i] for i in cell["inputs"] if i in pins)
+        return seen
+
+    splice_roots_of = {}
+    for net, register in register_splices.items():
+        splice_roots_of[net] = {splice_roots[register][1]}
+    for net, roots in net_roots.items():
+        splice_roots_of[net] = {root for _, _, root, _ in roots}
+    all_roots = set().union(*splice_roots_of.values()) if splice_roots_of else set()
+
     changed = []
     for kind, key, new_target, old_target in endpoints:
-        new_value = new_sim.value(new_net_of(new_target))
+        new_net = new_net_of(new_target)
+        new_value = new_sim.value(new_net)
         old_net = old_net_of(old_target)
         if old_net is None or old_sim.value(old_net) != new_value:
             changed.append((kind, key, new_target, old_target))
+            continue
+        if any(re.fullmatch(pattern, key) for pattern in args.force):
+            changed.append(("forced " + kind, key, new_target, old_target))
+            continue
+        # Simulation sees a rare change poorly: an endpoint whose new cone
+        # reads a splice while its old cone reaches none of that splice's
+        # roots computes the spliced signal on its own, and is changed.
+        new_cone = cone_nets(new, new_net, set(splices))
+        old_cone = None
+        for splice_net, roots in splice_roots_of.items():
+            if splice_net in new_cone:
+                if old_cone is None:
+                    old_cone = cone_nets(old, old_net, all_roots)
+                if not roots & old_cone:
+                    changed.append((kind, key, new_target, old_target))
+                    break
 
     # splice cones are endpoints too
     for net, register in splices.items():
@@ -748,7 +796,10 @@ def main():
             output = next(p for p in cells[master]["outputs"] if p in pins)
             old_net_for(pins[output])
             continue
-        source = old_net_for(new_net_of(new_target))
+        # A forced cone is copied whole, so that it is the new netlist's.
+        forced = kind.startswith("forced ")
+        kind = kind.replace("forced ", "")
+        source = old_net_for(new_net_of(new_target), reuse=not forced)
         if kind == "reg":
             old_name, pin = old_target
             patch["reconnect"].append({"instance": old_name, "pin": pin, "net": source})

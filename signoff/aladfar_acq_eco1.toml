@@ -75,6 +75,32 @@ except = [
   "_28277_",
   "_28280_",
   "_28283_",
+  "_28493_",
+  "_28497_",
+  "_28507_",
+  "_28529_",
+  "_28572_",
+  "_28573_",
+  "_28582_",
+  "_28592_",
+  "_28616_",
+  "_28624_",
+  "_28635_",
+  "_28649_",
+  "_28656_",
+  "_29054_",
+  "_29059_",
+  "_29068_",
+  "_29086_",
+  "_29109_",
+  "_29130_",
+  "_29140_",
+  "_29163_",
+  "_29172_",
+  "_29182_",
+  "_29192_",
+  "_29203_",
+  "_29208_",
   "_30321_",
   "_30326_",
   "_33300_",
@@ -96,6 +122,8 @@ except = [
   "_33227_",
   "_33231_",
   "_33343_",
+  "_33612_",
+  "_33617_",
   "_24072_",
   "_21801_",
   "_21803_",
@@ -131,6 +159,24 @@ except = [
   "_28276_",
   "_28279_",
   "_28282_",
+  "_28528_",
+  "_28553_",
+  "_28571_",
+  "_28581_",
+  "_28591_",
+  "_28614_",
+  "_28634_",
+  "_28653_",
+  "_28655_",
+  "_29058_",
+  "_29085_",
+  "_29107_",
+  "_29129_",
+  "_29139_",
+  "_29150_",
+  "_29201_",
+  "_29207_",
+  "_29205_",
   "_30320_",
   "_30325_",
   "_33306_",
@@ -160,6 +206,11 @@ except = [
   "_33341_",
   "_33342_",
   "remap15965",
+  "_33608_",
+  "_33610_",
+  "_33611_",
+  "_33614_",
+  "_33616_",
   "rebuffer6273",
   "rebuffer6274",
   "rebuffer6298",
@@ -168,6 +219,20 @@ except = [
   "_21851_",
   "_24968_",
   "_26038_",
+  "_22000_",
+  "_28527_",
+  "_28570_",
+  "_28569_",
+  "_28601_",
+  "_28652_",
+  "_28650_",
+  "_28648_",
+  "_28654_",
+  "_29149_",
+  "_29202_",
+  "_29206_",
+  "_29204_",
+  "_29200_",
   "_30317_",
   "_30319_",
   "_30322_",
@@ -192,6 +257,8 @@ except = [
   "_33224_",
   "_33229_",
   "_33340_",
+  "_33609_",
+  "_33615_",
   "rebuffer6297",
   "rebuffer6299",
   "_21855_",
@@ -199,6 +266,11 @@ except = [
   "_21848_",
   "_21850_",
   "_26037_",
+  "_28651_",
+  "_28647_",
+  "_28644_",
+  "_29198_",
+  "_29199_",
   "_33184_",
   "_33190_",
   "_26547_",
@@ -218,7 +290,262 @@ except = [
   "_21856_",
   "_21847_",
   "_21849_",
+  "_28645_",
+  "_28646_",
+  "_28642_",
+  "_28643_",
+  "_29191_",
+  "_29196_",
+  "_29197_",
   "_24695_",
+  "_28641_",
+  "_28623_",
+  "_28633_",
+  "_29188_",
+  "_29189_",
+  "_29190_",
+  "_29195_",
+  "_28639_",
+  "_28640_",
+  "_28622_",
+  "remap16373",
+  "_28632_",
+  "_29186_",
+  "_29187_",
+  "_29181_",
+  "_29171_",
+  "_29193_",
+  "_29194_",
+  "_28638_",
+  "remap16371",
+  "_28600_",
+  "remap16372",
+  "_28631_",
+  "_29185_",
+  "_29180_",
+  "_29169_",
+  "remap16193",
+  "_28637_",
+  "_28590_",
+  "remap16370",
+  "_28583_",
+  "_28580_",
+  "_28630_",
+  "_28621_",
+  "_29184_",
+  "_29179_",
+  "_29168_",
+  "remap16191",
+  "_29148_",
+  "remap16192",
+  "_28636_",
+  "_28579_",
+  "_28585_",
+  "_28613_",
+  "_28568_",
+  "_28575_",
+  "_28628_",
+  "_28629_",
+  "_28620_",
+  "_29183_",
+  "_29178_",
+  "_29167_",
+  "_29138_",
+  "remap16190",
+  "_29131_",
+  "_29127_",
+  "_28576_",
+  "_28577_",
+  "_28578_",
+  "_28602_",
+  "_28599_",
+  "_28612_",
+  "_28565_",
+  "_28567_",
+  "_28564_",
+  "_28627_",
+  "_28617_",
+  "_28618_",
+  "_28619_",
+  "_29173_",
+  "_29177_",
+  "_29164_",
+  "_29165_",
+  "_29166_",
+  "_29126_",
+  "_29133_",
+  "_29162_",
+  "_29128_",
+  "_29122_",
+  "_28598_",
+  "_28589_",
+  "_28594_",
+  "_28611_",
+  "_28562_",
+  "_28563_",
+  "_28566_",
+  "_28552_",
+  "_28542_",
+  "_28625_",
+  "_28626_",
+  "_29176_",
+  "_29123_",
+  "_29124_",
+  "_29125_",
+  "_29160_",
+  "_29161_",
+  "_29147_",
+  "_29120_",
+  "_28595_",
+  "_28596_",
+  "_28597_",
+  "_28586_",
+  "_28587_",
+  "_28588_",
+  "_28603_",
+  "_28605_",
+  "_28610_",
+  "_28556_",
+  "_28557_",
+  "_28561_",
+  "_28549_",
+  "_28555_",
+  "_28551_",
+  "_29175_",
+  "_29174_",
+  "_29159_",
+  "_29146_",
+  "_29137_",
+  "_29142_",
+  "_29116_",
+  "_29117_",
+  "_29119_",
+  "_28607_",
+  "_28609_",
+  "_28558_",
+  "_28559_",
+  "_28560_",
+  "_28543_",
+  "_28545_",
+  "_28548_",
+  "_28535_",
+  "_28541_",
+  "_28554_",
+  "_28550_",
+  "_29151_",
+  "_29153_",
+  "_29158_",
+  "_29143_",
+  "_29144_",
+  "_29145_",
+  "_29134_",
+  "_29135_",
+  "_29136_",
+  "_29110_",
+  "_29111_",
+  "_29115_",
+  "_29108_",
+  "_29118_",
+  "_29106_",
+  "_28606_",
+  "_28532_",
+  "_28534_",
+  "_28540_",
+  "_28526_",
+  "_28509_",
+  "_29155_",
+  "_29157_",
+  "_29105_",
+  "_29112_",
+  "_29113_",
+  "_29114_",
+  "_29098_",
+  "_29100_",
+  "_28538_",
+  "_28536_",
+  "_28539_",
+  "_28525_",
+  "_28508_",
+  "_28506_",
+  "_29154_",
+  "_29101_",
+  "_29103_",
+  "_29104_",
+  "_28531_",
+  "_29091_",
+  "_29096_",
+  "_29097_",
+  "_29099_",
+  "_28524_",
+  "_28516_",
+  "_28522_",
+  "_21999_",
+  "_28505_",
+  "_28501_",
+  "_28546_",
+  "_28547_",
+  "_29090_",
+  "_29089_",
+  "_29087_",
+  "_29095_",
+  "_29082_",
+  "_29083_",
+  "_29084_",
+  "_28521_",
+  "_21988_",
+  "_21990_",
+  "_21998_",
+  "_28500_",
+  "_28530_",
+  "_29092_",
+  "_29093_",
+  "_29094_",
+  "_29074_",
+  "_29081_",
+  "_28519_",
+  "_28520_",
+  "_28499_",
+  "_28498_",
+  "_28496_",
+  "_29073_",
+  "_29067_",
+  "_29077_",
+  "_29079_",
+  "_29080_",
+  "_28518_",
+  "_28494_",
+  "_28495_",
+  "_29072_",
+  "_29064_",
+  "_29066_",
+  "_29076_",
+  "_26580_",
+  "_28510_",
+  "_28512_",
+  "_28515_",
+  "_28517_",
+  "_29069_",
+  "_29070_",
+  "_29071_",
+  "_29063_",
+  "_28504_",
+  "_28503_",
+  "_28502_",
+  "_21989_",
+  "_28514_",
+  "_21992_",
+  "_21994_",
+  "_21996_",
+  "_29060_",
+  "_29057_",
+  "_29062_",
+  "_21993_",
+  "_28513_",
+  "_28511_",
+  "_21995_",
+  "_29055_",
+  "_29056_",
+  "_28492_",
 ]
 # end of the except list
 reason = "the patch removes the cells that its new cones leave without a reader, and the new registers join the tree at leaf nets"
@@ -327,16 +654,16 @@ reason = "bits 17:16 of every status report are zero (interface specification, s
 # Targets of the ECO, from the patch's estimate before the layout step
 # ----------------------------------------------------------------------------
 # The patch's estimate (build/eco1/patch.rpt, before the layout step) is
-# 1,127 cells added, 193 removed and 1,636 nets touched. Each bound is half
+# 1,461 cells added, 596 removed and 2,137 nets touched. Each bound is half
 # again the estimate, for the buffers that the stage's repair adds to the
 # new cones. Old cells are held in place and out of the repair.
 [[goal]]
 figure = "cells_added"
-max    = 1690
+max    = 2191
 
 [[goal]]
 figure = "cells_removed"
-max    = 289
+max    = 894
 
 [[goal]]
 figure = "cells_moved"
@@ -348,4 +675,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2454
+max    = 3205
