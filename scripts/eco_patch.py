@@ -582,34 +582,57 @@ def main():
             return None
         return old.instances[name][1].get(pin)
 
-    # Cones back to the cut points (registers, macros, ports, splices).
-    def cone_nets(netlist, net, stop):
-        seen = set()
-        stack = [net]
-        while stack:
-            current = stack.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            if current in stop:
-                continue
-            driver = netlist.driver.get(current)
-            if driver is None:
-                continue
-            name, pin = driver
-            master, pins = netlist.instances[name]
-            cell = netlist.cells.get(master)
-            if cell is None or cell["sequential"]:
-                continue
-            stack.extend(pins[i] for i in cell["inputs"] if i in pins)
-        return seen
+    # Which splices a net's cone reads (new netlist), and which splice roots
+    # a net's cone reaches (old netlist), back to the registers and macros.
+    def cone_sets(netlist, marks):
+        memo = {}
 
-    splice_roots_of = {}
+        def of(net):
+            if net in memo:
+                return memo[net]
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in memo:
+                    stack.pop()
+                    continue
+                own = frozenset([marks[current]]) if current in marks else frozenset()
+                driver = netlist.driver.get(current)
+                cell = None
+                if driver is not None and current not in marks:
+                    master, pins = netlist.instances[driver[0]]
+                    cell = netlist.cells.get(master)
+                if cell is None or cell["sequential"]:
+                    memo[current] = own
+                    stack.pop()
+                    continue
+                inputs = [pins[i] for i in cell["inputs"] if i in pins]
+                missing = [i for i in inputs if i not in memo]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                result = own
+                for i in inputs:
+                    result = result | memo[i]
+                memo[current] = result
+                stack.pop()
+            return memo[net]
+        return of
+
+    new_marks = {net: net for net in splices}
+    old_marks = {}
     for net, register in register_splices.items():
-        splice_roots_of[net] = {splice_roots[register][1]}
+        old_marks[splice_roots[register][1]] = net
     for net, roots in net_roots.items():
-        splice_roots_of[net] = {root for _, _, root, _ in roots}
-    all_roots = set().union(*splice_roots_of.values()) if splice_roots_of else set()
+        for _, _, root, _ in roots:
+            old_marks[root] = net
+    new_splices_of = cone_sets(new, new_marks)
+    old_splices_of = cone_sets(old, old_marks)
+
+    def splices_agree(new_net, old_net):
+        """An old net may stand for a new one only if its cone goes through
+        the roots of exactly the splices that the new net's cone reads."""
+        return new_splices_of(new_net) == old_splices_of(old_net)
 
     changed = []
     for kind, key, new_target, old_target in endpoints:
@@ -625,15 +648,8 @@ def main():
         # Simulation sees a rare change poorly: an endpoint whose new cone
         # reads a splice while its old cone reaches none of that splice's
         # roots computes the spliced signal on its own, and is changed.
-        new_cone = cone_nets(new, new_net, set(splices))
-        old_cone = None
-        for splice_net, roots in splice_roots_of.items():
-            if splice_net in new_cone:
-                if old_cone is None:
-                    old_cone = cone_nets(old, old_net, all_roots)
-                if not roots & old_cone:
-                    changed.append((kind, key, new_target, old_target))
-                    break
+        if not splices_agree(new_net, old_net):
+            changed.append((kind, key, new_target, old_target))
 
     # splice cones are endpoints too
     for net, register in splices.items():
@@ -729,7 +745,7 @@ def main():
             return copy_cell(name, pin, net, reuse)
         if reuse:
             value = new_sim.value(net)
-            if value in by_value:
+            if value in by_value and splices_agree(net, by_value[value]):
                 net_names[net] = by_value[value]
                 return by_value[value]
         return copy_cell(name, pin, net, reuse)

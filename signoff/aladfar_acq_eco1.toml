@@ -54,15 +54,23 @@ except = [
   "_21823_",
   "_21824_",
   "_21860_",
+  "_24017_",
+  "_24020_",
+  "_24022_",
   "_24697_",
   "_24699_",
   "_24971_",
   "_24973_",
   "_25239_",
+  "_25241_",
   "_25508_",
+  "_25509_",
   "_25774_",
+  "_25776_",
   "_26040_",
   "_26042_",
+  "_26301_",
+  "_26303_",
   "_26549_",
   "_26551_",
   "_28256_",
@@ -103,9 +111,13 @@ except = [
   "_29208_",
   "_30321_",
   "_30326_",
+  "_32894_",
   "_33300_",
   "_33307_",
+  "_33311_",
   "_33252_",
+  "_33260_",
+  "_33264_",
   "_33188_",
   "_33195_",
   "_33199_",
@@ -121,6 +133,9 @@ except = [
   "_33220_",
   "_33227_",
   "_33231_",
+  "_33204_",
+  "_33211_",
+  "_33215_",
   "_33343_",
   "_33612_",
   "_33617_",
@@ -141,12 +156,24 @@ except = [
   "_21853_",
   "_21859_",
   "_21852_",
+  "_24016_",
+  "_24014_",
+  "_24021_",
   "_24698_",
   "_24970_",
   "_24969_",
   "_24972_",
+  "_25238_",
+  "_25237_",
+  "_25240_",
+  "_25507_",
+  "_25773_",
+  "_25772_",
+  "_25775_",
   "_26039_",
   "_26041_",
+  "_26300_",
+  "_26302_",
   "_26548_",
   "_26550_",
   "_28255_",
@@ -179,7 +206,13 @@ except = [
   "_29205_",
   "_30320_",
   "_30325_",
+  "_32893_",
+  "_33298_",
+  "_33297_",
   "_33306_",
+  "_33310_",
+  "_33259_",
+  "_33263_",
   "_33186_",
   "_33185_",
   "_33194_",
@@ -202,6 +235,10 @@ except = [
   "_33217_",
   "_33226_",
   "_33230_",
+  "_33202_",
+  "_33201_",
+  "_33210_",
+  "_33214_",
   "_33339_",
   "_33341_",
   "_33342_",
@@ -217,7 +254,9 @@ except = [
   "rebuffer6300",
   "_21858_",
   "_21851_",
+  "_24019_",
   "_24968_",
+  "_25506_",
   "_26038_",
   "_22000_",
   "_28527_",
@@ -237,6 +276,14 @@ except = [
   "_30319_",
   "_30322_",
   "_30324_",
+  "_33301_",
+  "_33305_",
+  "_33304_",
+  "_33309_",
+  "_33256_",
+  "_33255_",
+  "_33258_",
+  "_33262_",
   "_33189_",
   "_33193_",
   "_33192_",
@@ -256,6 +303,10 @@ except = [
   "_33225_",
   "_33224_",
   "_33229_",
+  "_33205_",
+  "_33209_",
+  "_33208_",
+  "_33213_",
   "_33340_",
   "_33609_",
   "_33615_",
@@ -265,12 +316,21 @@ except = [
   "_21857_",
   "_21848_",
   "_21850_",
+  "_25505_",
   "_26037_",
   "_28651_",
   "_28647_",
   "_28644_",
   "_29198_",
   "_29199_",
+  "_33296_",
+  "_25771_",
+  "_33302_",
+  "_33254_",
+  "_33250_",
+  "_33257_",
+  "_33253_",
+  "_33261_",
   "_33184_",
   "_33190_",
   "_26547_",
@@ -286,6 +346,10 @@ except = [
   "_33238_",
   "_33216_",
   "_33222_",
+  "_33200_",
+  "_26299_",
+  "_26298_",
+  "_33206_",
   "_21854_",
   "_21856_",
   "_21847_",
@@ -297,7 +361,12 @@ except = [
   "_29191_",
   "_29196_",
   "_29197_",
+  "_33249_",
+  "_33248_",
+  "_25236_",
+  "_24694_",
   "_24695_",
+  "rebuffer12082",
   "_28641_",
   "_28623_",
   "_28633_",
@@ -305,6 +374,7 @@ except = [
   "_29189_",
   "_29190_",
   "_29195_",
+  "_24693_",
   "_28639_",
   "_28640_",
   "_28622_",
@@ -316,6 +386,8 @@ except = [
   "_29171_",
   "_29193_",
   "_29194_",
+  "_22046_",
+  "_24692_",
   "_28638_",
   "remap16371",
   "_28600_",
@@ -325,6 +397,7 @@ except = [
   "_29180_",
   "_29169_",
   "remap16193",
+  "_24071_",
   "_28637_",
   "_28590_",
   "remap16370",
@@ -338,6 +411,8 @@ except = [
   "remap16191",
   "_29148_",
   "remap16192",
+  "_24064_",
+  "_24070_",
   "_28636_",
   "_28579_",
   "_28585_",
@@ -354,6 +429,11 @@ except = [
   "remap16190",
   "_29131_",
   "_29127_",
+  "_24062_",
+  "_24063_",
+  "_24065_",
+  "_24067_",
+  "_24069_",
   "_28576_",
   "_28577_",
   "_28578_",
@@ -377,6 +457,9 @@ except = [
   "_29162_",
   "_29128_",
   "_29122_",
+  "_24061_",
+  "_24066_",
+  "_24068_",
   "_28598_",
   "_28589_",
   "_28594_",
@@ -654,16 +737,16 @@ reason = "bits 17:16 of every status report are zero (interface specification, s
 # Targets of the ECO, from the patch's estimate before the layout step
 # ----------------------------------------------------------------------------
 # The patch's estimate (build/eco1/patch.rpt, before the layout step) is
-# 1,461 cells added, 596 removed and 2,137 nets touched. Each bound is half
+# 1,501 cells added, 598 removed and 2,189 nets touched. Each bound is half
 # again the estimate, for the buffers that the stage's repair adds to the
 # new cones. Old cells are held in place and out of the repair.
 [[goal]]
 figure = "cells_added"
-max    = 2191
+max    = 2251
 
 [[goal]]
 figure = "cells_removed"
-max    = 894
+max    = 897
 
 [[goal]]
 figure = "cells_moved"
@@ -675,4 +758,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 3205
+max    = 3283
