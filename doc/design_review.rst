@@ -277,3 +277,124 @@ the release commit, with the run that gave it.
      - filter model's variance sweep with its range check, unit benches of
        the datapath and the core (scale-step limits), ``+test=workload``
      - passes: 0 of 2,001 bursts below zero or at a range limit
+
+3 ECO 1
+=======
+
+ECO 1 (release 1.1) changes the top so that a port whose clock stops no
+longer holds the other ports or the MAC interface, and gives the filter's
+measurement noise ``cfg_r`` a floor of 737. Its plan was reviewed before
+its RTL was written, with the requirements, the interface specification and
+the plan as the only inputs. The cases worked were a port clock stopped in
+each state of the request and response channels, at and after
+``pN_rst_n`` and ``rst_core_n``, during SET_FILTER and SET_TIME, the clock
+returning with and without a reset, two ports stopped, the credit round
+trip at the low rate, and SET_FILTER with R of 0, 64, 736, 737 and
+262,143. The faults found are listed in the following table, with E9,
+which the ECO's first layout showed, and E10, which the ECO's testbench
+showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Run
+   * - E1
+     - A burst running at ``rst_core_n`` runs to its end. After the reset
+       the top sends two INITs, and the second waits in the port's message
+       buffer until that burst ends, up to about 750 port cycles. A
+       48-cycle credit timeout then takes a running port as stopped.
+     - serious
+     - Only a CFG's credit wait is timed, since a port takes a CFG at once.
+       A stop behind an INIT is found from an overdue response (E4).
+     - ``+test=reset_core``, ``+test=reset_both``
+     - passes (W2)
+   * - E2
+     - The single INIT register is held by a stopped port until the stop is
+       found, and ports stopped at different times hold it one after
+       another, so a healthy port's INIT can miss its window.
+     - moderate
+     - A port is dispatched only while the top holds its request credit and
+       owes it no CFG, so an INIT never waits in the top for a stopped port.
+     - ``+test=port_stop``
+     - passes (W2)
+   * - E3
+     - The stop state and its counters had no reset in the plan, so a port
+       could come up stopped.
+     - moderate
+     - Both are cleared by ``rst_core_n``, and the stop state also by the
+       port's own reset.
+     - four-state run of the ECO's RTL (``make eco1-own``)
+     - passes (R7)
+   * - E4
+     - A stop that the top does not notice keeps that port's descriptors
+       outstanding for ever, which by the MAC's own rule also holds back
+       SET_FILTER and SET_INFLATION. The chip gets no sign of a stop, and
+       PORT_STATUS of a stopped port reads 00 on ports 0, 1, 6 and 7 but
+       keeps its last value on ports 2 to 5.
+     - moderate
+     - A port whose oldest record stays unanswered for 4,096 to 6,144
+       cycles after the time count has left the record's grant block is
+       taken as stopped (E10). PORT_STATUS reads 00 for every port that is
+       off, and a DROP_RESET without a port reset is the sign of a stop.
+     - ``+test=port_stop``
+     - passes (W2)
+   * - E5
+     - A clock that returns before ``pN_rst_n`` lets the port run INITs
+       whose descriptors were already reported.
+     - minor
+     - None in the logic. The interface specification (section 2.1)
+       requires ``pN_rst_n`` after the clock returns.
+     - ``+test=port_stop`` applies the reset
+     - passes (W2)
+   * - E6
+     - The interface specification did not give the CLAMPED code, the floor,
+       DROP_RESET for a stopped port or the recovery rule, and still said
+       that a message never waits long in the port.
+     - minor
+     - Sections 2.1, 6.1, 6.2 and 8.1 were updated.
+     - none
+     - none
+   * - E7
+     - While a stop goes unnoticed, the age sweep skips that port's entries,
+       and an old entry can look fresh after about 252 ms.
+     - minor
+     - Fixed by E4, which ends the stop's records within about 10,000
+       cycles of their grant start.
+     - ``+test=port_stop``
+     - passes (W2)
+   * - E8
+     - The planned tests missed E1 to E3, R of 262,143 and malformed
+       SET_FILTERs.
+     - minor
+     - The floor run sends R of 0, 64, 736, 737 and 262,143 and two
+       malformed SET_FILTERs; E1 to E3 are covered as listed.
+     - ``+test=filter_floor``
+     - passes (W2)
+   * - E9
+     - The overdue check read the oldest record of the scanned port through
+       an 8-way mux into a 13-bit subtraction and the stop register in one
+       cycle. The ECO's first layout missed setup by 706 ps on that path.
+     - moderate
+     - The record and its port are registered first, so the check takes a
+       cycle more.
+     - whole sign-off run of the ECO
+     - E9COVER
+   * - E10
+     - The first overdue rule took a port as stopped once the time count was
+       two grant blocks past its oldest record. The bench's existing runs
+       move the time count forward with SET_TIME while INITs are armed, and
+       that rule took their healthy ports as stopped.
+     - serious
+     - A record is due once the time count leaves its grant block, and the
+       port is taken as stopped only if it stays unanswered over three
+       ticks of 2,048 cycles. A live port answers a due record within about
+       1,800 cycles, or at once with NO_BURST after such a SET_TIME.
+     - ``+test=rate_change``, ``+test=clear_sweep``, ``+test=silent_late``,
+       ``+test=port_stop``
+     - passes (W2)

@@ -272,7 +272,32 @@ flops of the top (R4). The flops outside them are the first synchronizer
 stages and the rate mux's select chains, which are kept as plain flops, and
 flops with an asynchronous reset, which have no scan twin.
 
-5.2 Test-mode set-up
+5.2 Registers of ECO 1 outside the chains
+-----------------------------------------
+
+ECO 1 (release 1.1) adds 116 flops to the top, listed in the following
+table. They are plain flops outside the chains, so that the 36 chains keep
+the cells, order, lengths and polarities of release 1.0.1, and the scan
+shift simulation and the chip's test programs stay valid. Stitching them in
+would have rerouted the chain nets across the spine. All of them follow
+``scan_clk`` in test mode, and all but ``due_port`` and ``due_hi``, which
+hold data only, are cleared by ``rst_core_n``. Faults in their logic are
+not covered by scan patterns.
+
+=============================================== ====== ========================================
+Registers                                       Flops  Function
+=============================================== ====== ========================================
+``u_state_engine.u_req_tx.credit_wait``         48     cycles a CFG of each port has waited
+``u_state_engine.u_req_tx.last_cfg``            8      last message to each port was a CFG
+``u_state_engine.u_req_tx.port_stopped``        8      port taken as stopped
+``u_state_engine.due_live``, ``due_port``,      17     oldest record of the scanned port,
+``due_hi``                                             for the overdue check
+``u_state_engine.due_prescaler``                11     2,048-cycle tick of the overdue check
+``u_state_engine.due_seen``, ``due_ticks``      24     ticks for which each port's oldest
+                                                       record has been due
+=============================================== ====== ========================================
+
+5.3 Test-mode set-up
 --------------------
 
 ``test_mode`` high selects ``scan_clk`` for every register of both levels

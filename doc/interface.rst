@@ -87,6 +87,55 @@ its synchronized release. A descriptor for port N that arrives while port N
 is in reset is dropped and reported as dropped. The port ignores ``rx_sob``
 while it is in reset.
 
+2.1 Stopped port clock
+----------------------
+
+From release 1.1 the top takes a port whose clock has stopped out of
+service, so that the other seven ports and the MAC interface go on at their
+rates. A port is taken as stopped in either of two cases:
+
+* A CFG was sent to it and its request credit has not returned after 48
+  ``clk_core`` cycles. A port takes a CFG at once, and its credit returns
+  within about 28 cycles at the low rate.
+* Its oldest descriptor in flight stays unanswered for 4,096 to 6,144
+  ``clk_core`` cycles after bits [23:11] of the time count have moved past
+  bits [23:11] of its grant start. A port answers within about 110 time
+  units of the grant start, and at once with NO_BURST when a SET_TIME has
+  moved the time count past the INIT's window.
+
+The wait for an INIT's credit is not counted, because an INIT can wait in
+the port behind a burst that runs on over ``rst_core_n``. The top
+dispatches a port only while it holds that port's request credit and owes
+it no CFG, so an INIT never waits in the top for a stopped port.
+
+A stopped port is treated as a port held in reset until its ``pN_rst_n``
+is asserted: its queued, in-flight and later descriptors are reported
+DROP_RESET (DROP_FULL when its queue is full), no message is sent to it,
+its CFG is not waited for, and PORT_STATUS reads 00 for it. A DROP_RESET
+for a port whose ``pN_rst_n`` was not asserted is therefore the chip's sign
+that the port was taken as stopped. While the stop is not yet found, the
+port's own descriptors wait and later ones are dropped with DROP_FULL once
+its queue is full, but no other port and no MAC handshake waits for it. A
+SET_FILTER that finds a stopped port's CFG credit outstanding keeps
+``s_axis_tready`` low for at most about 50 cycles.
+
+When the clock returns, the chip must assert ``pN_rst_n`` with the clocks
+running, for the time that any reset needs. The reset clears the stopped
+state, the port's remaining descriptors are reported DROP_RESET, and the
+port takes its CFG and works normally again. Without that reset a stopped
+port stays out of service, and a port whose clock returns before its reset
+may run INITs whose descriptors were already reported.
+
+In release 1.0.1 the top had one INIT register that waited for the credit
+of its port, and a SET_FILTER waited for the CFG credit of every port that
+was not in reset. A port whose clock stopped before it took a message
+therefore stopped dispatch at every port, or held ``s_axis_tready`` low.
+Holding that port's ``pN_rst_n`` asserted released the stall for as long as
+it was held, since a port in reset was left out of both waits. Once the
+reset was released with the clock still stopped, the partition's first
+credit let the CFG go out, it was never taken, and the stall returned at the
+next INIT for that port or the next SET_FILTER.
+
 3 Pins of aladfar_acq
 =====================
 
@@ -294,7 +343,10 @@ a reset is being sent. Each of these takes at most 64 cycles. The low for a
 SET_FILTER starts in the cycle after its last beat is accepted.
 
 SET_FILTER sets the filter constants of all eight ports, and SET_INFLATION
-sets the inflation rates. The MAC sends either only while no descriptor is
+sets the inflation rates. From release 1.1 an R below 737 is raised to 737,
+the smallest R for which the filter specification claims positive variances,
+and a CLAMPED report gives the R that was sent. The report is queued when the
+new constants take effect. The MAC sends either only while no descriptor is
 outstanding. A burst whose descriptor was outstanding when one of them
 arrived may use the old or the new values. SET_TIME sets
 the time count in the cycle after the packet is accepted. A QUERY is
@@ -326,11 +378,13 @@ Code  Name         Information
 3     NO_BURST     zero
 4     DROP_FULL    zero: the descriptor found its port's queue full
 5     DROP_RESET   zero: the descriptor was queued or in flight at a port reset,
-                   or arrived while its port was in reset
+                   or arrived while its port was in reset or stopped (section 2.1)
 6     LOST         number of reports lost since the last LOST report, saturating
 7     PORT_STATUS  two bits a port, port N at [2N+1:2N]: bit 0 low rate active,
                    bit 1 busy; port and ONU fields are zero
 8     MALFORMED    type field of the discarded packet; port and ONU fields are zero
+9     CLAMPED      R of a SET_FILTER that was below 737 and was raised to 737;
+                   port and ONU fields are zero (from release 1.1)
 ===== ============ ==================================================================
 
 Every accepted descriptor gives exactly one report of DONE, ABORT, NO_BURST,
@@ -514,8 +568,9 @@ Type   Name       Length  Beats
 ====== ========== ======= ===============================================================
 
 The top holds at most two INITs in flight at a port (the armed or running
-one and one more), so a message never waits long in the port's message
-buffer. The top gives each INIT of a port the next 2-bit tag of that port. A
+one and one more), so a message seldom waits long in the port's message
+buffer. A CFG is taken at once. An INIT waits while both INIT buffers of the
+port are full, which happens when a burst from before ``rst_core_n`` runs on. The top gives each INIT of a port the next 2-bit tag of that port. A
 response carries its INIT's tag. The top retires a response only against
 the oldest in-flight record of the port with the same tag, and discards a
 response whose tag does not match.

@@ -411,3 +411,104 @@ layout.
 A copy of the mux whose output gate takes the raw select in place of the
 synchronized enables must fail, and does (``make rate-change``, check
 ``rate_change_refuses``): every port shows a phase under 470 ps.
+
+7 Testbench of release 1.1
+==========================
+
+Release 1.1 (ECO 1) ships the testbench of this document with the changes
+of ``eco/eco1.patch``, which ``make eco1-source`` applies to a copy under
+``build/eco1/src``. The released files stay as they are and still judge
+release 1.0.1. The copy's design description lists ten of the twelve runs
+of release 1.0.1 and two new ones, since the sign-off's bench takes at most
+twelve runs. The two extra seed draws (``reset_core +seed=2`` and
+``reset_both +seed=3``) are left out.
+
+7.1 Model and records
+---------------------
+
+The model of release 1.1 raises every filter R below 737 to 737 and queues
+a CLAMPED report (code 9, information the R that was sent) when the
+constants take effect. ``rate_change``, ``sequences``, ``silent_late`` and
+``clear_sweep`` send R of 16, so each now expects a CLAMPED report with
+information 16, and every seed after it is computed with R of 737. Their
+records are written again in the copy. With ``--r-floor 0`` the generator
+writes the ten released records byte for byte. With R of 737 the saved
+variances of ``silent_late`` stay at prior scale 4 to 6 after its three
+rounds of repeats, so the increment conversion at prior scale 7 is no longer
+reached there.
+
+The testbench gains port events, which stop and restart both line clocks
+of a port or assert and release its ``pN_rst_n`` at a planned time, and a
+report-time monitor. Each descriptor of a stopped port carries the rule for
+when its report must come, given in the following table.
+
+====== ===================== =================================================================
+Rule   Name                  The report must come
+====== ===================== =================================================================
+1      prompt                within 200 cycles of the trigger
+2      recovery              after the port's next ``pN_rst_n`` and within 200 cycles of it
+3      overdue               4,064 to 6,400 cycles after the trigger
+4      prompt or overdue     within 200 cycles of the descriptor's acceptance, or 4,064 to
+                             6,400 cycles after the trigger
+====== ===================== =================================================================
+
+The trigger is a descriptor's acceptance, a SET_TIME or a time count. The
+window of rules 3 and 4 is the interface specification's 4,096 to 6,144
+cycles after a record falls due, opened 32 cycles early for the
+testbench's copy of the time count and closed 256 cycles late for the
+state engine's scan, the drain of the port's descriptors and the status
+queue at 70% ``m_axis_tready``. In ``port_stop`` the ready monitor allows
+``s_axis_tready`` to be low at any time, but never for more than 64 cycles
+in a row, and PORT_STATUS expects 00 for every port that is off.
+
+7.2 New runs
+------------
+
+The two new runs are listed in the following table.
+
+=============== ===========================================================================
+Run             Traffic and cases
+=============== ===========================================================================
+port_stop       The other ports at the shortest grant while port clocks stop. Ports 3
+                (idle) and 5 (an INIT waiting for its credit) stop with INITs
+                unanswered; a SET_TIME moves the time count into the next block, the
+                six live ports end their armed INITs with NO_BURST within 200 cycles,
+                and ports 3 and 5 report DROP_RESET inside the overdue window. Port 2
+                stops between dispatch and the INIT's first beat and is reset before
+                the stop is found. Port 4 stops 300 cycles into a burst and is found
+                after its block ends, with no SET_TIME. Port 1 stops after a SET_FILTER
+                and is found from its CFG; a second SET_FILTER comes while it is off.
+                Port 0 stops inside its own reset, and ports 7 and 6 stop together,
+                all released with their clocks stopped. Each port recovers by
+                ``pN_rst_n`` with its clocks running and gives the model's seed and
+                DONE. Every other port's seed matches within 800 port cycles, with
+                DONE and not NO_BURST.
+filter_floor    SET_FILTER with R of 0, 64 and 736 (CLAMPED with that R, seeds from R of
+                737), 737 and 262,143 (no report, seeds from R as sent), each followed by
+                16 bursts over both rates; then a SET_FILTER with ``s_axis_tlast`` on its
+                first beat and one of three beats, each giving one MALFORMED and no
+                CLAMPED, with 8 bursts that need the constants of R of 262,143.
+=============== ===========================================================================
+
+Both runs fail on release 1.0.1. ``port_stop`` first reports a DROP_FULL
+where a DROP_RESET is due on port 3, and then the other ports miss their
+seeds because the stopped port holds their dispatch. ``filter_floor``
+first sees a seed computed with R of 0. The runs' logs on release 1.0.1
+are quoted in the run record *E1 to E8: ECO 1 on the routed top*. The
+window checks of rules 3 and 4 were seen to fail on a plan with the window
+moved to 6,144 to 6,400 cycles and on one with its end at 4,200 cycles.
+
+7.3 Not covered
+---------------
+
+* No run moves the time count past a burst that is already running, so a
+  DONE after such a SET_TIME is not covered.
+* For a port released from reset with its clock stopped, the stop may be
+  found from the CFG or only later from the overdue INIT, since the port
+  side of its request mailbox is not cleared without a clock. The bench
+  accepts either (rule 4).
+* The window margins come from one seed; the measured reports came 4,470 to
+  5,170 cycles after the trigger.
+* The twelve runs took 89 s in the sign-off's bench on the loaded machine
+  (load 6 to 9), over the 40 s that the sign-off asks for; the released
+  twelve take about the same there.

@@ -4,7 +4,8 @@
 # ============================================================================
 """Print the copy's design.json with every source, bench and data path that
 the copy holds pointed into the copy, so that the sign-off configuration
-reads the patched files from the project's root."""
+reads the patched files from the project's root, and each bench run given
+the copy's folder of records."""
 
 import json
 import os
@@ -23,6 +24,9 @@ def moved(path):
 
 design["files"] = [moved(p) for p in design["files"]]
 bench = design["bench"]
+# The bench runs from the project's root, so each run is told where the
+# copy's records are.
+bench["plusargs"] = [f"{args} +cases={moved('tests/cases')}/" for args in bench["plusargs"]]
 for key in ("files", "inc", "data"):
     bench[key] = [moved(p) for p in bench.get(key, [])]
 for key in ("spec", "model"):
