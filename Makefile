@@ -117,8 +117,9 @@ early-top:
 # kind, without wires
 # ----------------------------------------------------------------------------
 PICTURE_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+README_TOP_DEF ?= build/eco1/flow_top/6_final.def
 readme-picture:
-	$(PYTHON_EXE) scripts/layout_picture.py --top-def build/flow_top/6_final.def \
+	$(PYTHON_EXE) scripts/layout_picture.py --top-def $(README_TOP_DEF) \
 	  --partition-def build/flow/acq_port/6_final.def \
 	  --lef $(foreach vt,R L SL,$(PICTURE_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	        $(PICTURE_LEF_DIR)/fakeram_256x128.lef build/flow/acq_port/acq_port.lef \

@@ -76,7 +76,8 @@ eco1-own:
 	status=0; \
 	$(MAKE) --no-print-directory scan-sim SCAN_TOP_DB=$(ECO1_BUILD)/6_final.odb SCAN_WORK=$(ECO1_DIR)/ownchecks/scan || status=1; \
 	$(MAKE) --no-print-directory eco1-xsim || status=1; \
-	$(MAKE) --no-print-directory reports REPORT_TOP=$(ECO1_BUILD) REPORTS_DIR=$(ECO1_DIR)/reports || status=1; \
+	$(MAKE) --no-print-directory reports REPORT_TOP=$(ECO1_BUILD) REPORTS_DIR=$(ECO1_DIR)/reports \
+	  NETLIST_aladfar_acq="build/flow_top/synth/synth.v $(ECO1_DIR)/synth_named.v" || status=1; \
 	$(MAKE) --no-print-directory flat FLAT_DIR=$(ECO1_DIR)/flat FLAT_SIGNOFF_TOP=build/signoff/aladfar_acq_eco1 \
 	  FLAT_TOP_DB=$(ECO1_BUILD)/6_final.odb || status=1; \
 	exit $$status

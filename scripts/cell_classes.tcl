@@ -15,8 +15,9 @@ proc setting {name} {
 # Cells that the layout adds carry the name prefix of the step that made
 # them. A cell with a name that synthesis gave is logic or a flop. Any other
 # cell stops the count.
-set classes {logic flops clock_tree port_buffers hold repair macros fill tap}
+set classes {logic flops clock_tree port_buffers hold repair eco macros fill tap}
 set added {
+  eco1_      eco
   clkbuf_    clock_tree
   port_buffer_ port_buffers
   hold       hold
@@ -111,7 +112,12 @@ if {$block eq "NULL"} {
   error "database $db_file holds no design"
 }
 
-set synthesized [netlist_names [setting CELLS_NETLIST]]
+# After an ECO the old cells carry the released synthesis's names and the
+# new registers those of the ECO's, so both netlists are given.
+set synthesized [dict create]
+foreach netlist [setting CELLS_NETLIST] {
+  set synthesized [dict merge $synthesized [netlist_names $netlist]]
+}
 set registers {}
 foreach cell [all_registers -cells -edge_triggered] {
   dict set registers [get_full_name $cell] 1

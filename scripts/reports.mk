@@ -241,7 +241,7 @@ refuse-m7: | $(REFUSE_DIR)/logs
 CELLS_DIR          := $(REPORTS_DIR)/cells
 NETLIST_acq_port    := $(REPORT_PORT)/1_synth/synth.v
 NETLIST_aladfar_acq := $(REPORT_TOP)/synth/synth.v
-cells_env          = CELLS_DB=$(DB_$(1)) CELLS_LIBS="$(strip $(LIBS_$(1)_SS))" CELLS_NETLIST=$(2) CELLS_OUT=$(3)
+cells_env          = CELLS_DB=$(DB_$(1)) CELLS_LIBS="$(strip $(LIBS_$(1)_SS))" CELLS_NETLIST="$(2)" CELLS_OUT=$(3)
 
 .PHONY: cell-classes cell-classes-refuses
 cell-classes: $(addprefix cell-classes-,$(REPORT_LEVELS)) cell-classes-refuses

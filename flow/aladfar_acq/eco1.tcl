@@ -28,8 +28,20 @@ proc eco_net {name} {
   return $net
 }
 
+# Names from synthesis keep their brackets escaped in the database, as the
+# released registers' do, or the extraction's names do not meet the timer's.
+proc eco_name {name} {
+  if {[string first "\\" $name] >= 0} {
+    return $name
+  }
+  return [string map {"[" "\\[" "]" "\\]"} $name]
+}
+
 proc eco_iterm {inst_name pin} {
   set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [eco_name $inst_name]]
+  }
   if {$inst eq "NULL"} {
     error "eco: instance $inst_name not found"
   }
@@ -61,7 +73,7 @@ foreach item $eco_instances {
   if {$master eq "NULL"} {
     error "eco: no master $master_name"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master [eco_name $name]]
   if {$inst eq "NULL"} {
     error "eco: $name exists already"
   }
@@ -284,7 +296,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
 set leaf_load [dict create]
 foreach item $eco_registers {
   lassign $item reg_name clock_pin sibling_clock_pin siblings
-  set inst [$block findInst $reg_name]
+  set inst [$block findInst [eco_name $reg_name]]
   if {[$inst getPlacementStatus] eq "NONE"} {
     error "eco: $reg_name has no placed neighbour"
   }
@@ -419,6 +431,56 @@ close $log
 
 eval [setting TOP_DROUTE_CMD] -output_drc $dir/7_eco_drc.rpt \
   -bottom_routing_layer [setting MIN_ROUTING_LAYER] -top_routing_layer [setting MAX_ROUTING_LAYER]
+
+# The incremental route judges only the places where it routed, and left
+# shorts against kept wires there. A check of the whole block finds them,
+# and the nets in them are routed again.
+proc violation_nets {report} {
+  set count 0
+  set nets [dict create]
+  set in [open $report]
+  while {[gets $in line] >= 0} {
+    if {[string match "violation type*" [string trim $line]]} {
+      incr count
+    }
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set nets $name 1
+    }
+  }
+  close $in
+  return [list $count [dict keys $nets]]
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+  set report $dir/7_eco_check_$round.rpt
+  file delete -force $report
+  eval [setting TOP_DRC_CHECK_CMD] $report
+  if {![file exists $report]} {
+    error "eco: the router wrote no violation report"
+  }
+  lassign [violation_nets $report] count nets
+  puts "eco: check $round, $count violations on [llength $nets] nets"
+  if {$count == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  eval [setting TOP_DROUTE_CMD] -output_drc $dir/7_eco_drc_$round.rpt \
+    -bottom_routing_layer [setting MIN_ROUTING_LAYER] -top_routing_layer [setting MAX_ROUTING_LAYER]
+}
+if {$count != 0} {
+  error "eco: $count violations left after the last round"
+}
 
 # ----------------------------------------------------------------------------
 # Fill, supplies, database
