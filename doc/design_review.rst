@@ -313,7 +313,7 @@ showed.
      - Only a CFG's credit wait is timed, since a port takes a CFG at once.
        A stop behind an INIT is found from an overdue response (E4).
      - ``+test=reset_core``, ``+test=reset_both``
-     - passes (W2)
+     - passes (S12)
    * - E2
      - The single INIT register is held by a stopped port until the stop is
        found, and ports stopped at different times hold it one after
@@ -322,7 +322,7 @@ showed.
      - A port is dispatched only while the top holds its request credit and
        owes it no CFG, so an INIT never waits in the top for a stopped port.
      - ``+test=port_stop``
-     - passes (W2)
+     - passes (S12)
    * - E3
      - The stop state and its counters had no reset in the plan, so a port
        could come up stopped.
@@ -343,7 +343,7 @@ showed.
        taken as stopped (E10). PORT_STATUS reads 00 for every port that is
        off, and a DROP_RESET without a port reset is the sign of a stop.
      - ``+test=port_stop``
-     - passes (W2)
+     - passes (S12)
    * - E5
      - A clock that returns before ``pN_rst_n`` lets the port run INITs
        whose descriptors were already reported.
@@ -351,7 +351,7 @@ showed.
      - None in the logic. The interface specification (section 2.1)
        requires ``pN_rst_n`` after the clock returns.
      - ``+test=port_stop`` applies the reset
-     - passes (W2)
+     - passes (S12)
    * - E6
      - The interface specification did not give the CLAMPED code, the floor,
        DROP_RESET for a stopped port or the recovery rule, and still said
@@ -367,7 +367,7 @@ showed.
      - Fixed by E4, which ends the stop's records within about 10,000
        cycles of their grant start.
      - ``+test=port_stop``
-     - passes (W2)
+     - passes (S12)
    * - E8
      - The planned tests missed E1 to E3, R of 262,143 and malformed
        SET_FILTERs.
@@ -375,7 +375,7 @@ showed.
      - The floor run sends R of 0, 64, 736, 737 and 262,143 and two
        malformed SET_FILTERs; E1 to E3 are covered as listed.
      - ``+test=filter_floor``
-     - passes (W2)
+     - passes (S12)
    * - E9
      - The overdue check read the oldest record of the scanned port through
        an 8-way mux into a 13-bit subtraction and the stop register in one
@@ -384,7 +384,7 @@ showed.
      - The record and its port are registered first, so the check takes a
        cycle more.
      - whole sign-off run of the ECO
-     - E9COVER
+     - slack passes (S12)
    * - E10
      - The first overdue rule took a port as stopped once the time count was
        two grant blocks past its oldest record. The bench's existing runs
@@ -397,4 +397,4 @@ showed.
        1,800 cycles, or at once with NO_BURST after such a SET_TIME.
      - ``+test=rate_change``, ``+test=clear_sweep``, ``+test=silent_late``,
        ``+test=port_stop``
-     - passes (W2)
+     - passes (S12)

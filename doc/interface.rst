@@ -119,6 +119,11 @@ its queue is full, but no other port and no MAC handshake waits for it. A
 SET_FILTER that finds a stopped port's CFG credit outstanding keeps
 ``s_axis_tready`` low for at most about 50 cycles.
 
+A port whose ``pN_rst_n`` is released while its clock is stopped may be
+found only by the second rule. The port side of its request mailbox is not
+cleared without a clock, so the mailbox can return the credit of the first
+CFG as if the port had taken it.
+
 When the clock returns, the chip must assert ``pN_rst_n`` with the clocks
 running, for the time that any reset needs. The reset clears the stopped
 state, the port's remaining descriptors are reported DROP_RESET, and the

@@ -3,11 +3,150 @@
 .. ============================================================================
 
 ================================
-Aladfar-ACQ release notes, 1.0.1
+Aladfar-ACQ release notes, 1.1
 ================================
 
 1 Release
 =========
+
+Release 1.1 of Aladfar-ACQ is release 1.0.1 with ECO 1, a functional change
+of the top brought into release 1.0.1's routed top by a scripted stage.
+The partition is unchanged. ECO 1 fixes two faults that release 1.0.1
+listed:
+
+* **A stopped port clock held the block.** A port whose clock stopped
+  before it took a message held the state engine's single INIT register,
+  and with it the dispatch of every port, or held ``s_axis_tready`` low
+  after a SET_FILTER. The top now takes such a port as stopped, from a CFG
+  whose credit does not return within 48 cycles or from a response that
+  stays overdue, and treats it as a port held in reset until its
+  ``pN_rst_n``. It dispatches a port only while it holds the port's credit,
+  so no INIT waits for a stopped port. The interface specification (section
+  2.1) gives what the chip sees and what it must do when the clock returns.
+* **Negative variance at a small R.** SET_FILTER raises an R below 737, the
+  smallest R for which the filter specification claims positive variances,
+  to 737, and queues a CLAMPED report (code 9) with the R that was sent.
+
+The released RTL, testbench and design description stay as they are and
+are held by the lock. The change is ``eco/eco1.patch``, which make applies
+to a copy under ``build/eco1``. The ECO's stage synthesizes the patched RTL,
+copies the changed cones into the released routed database beside their
+nets, repairs timing on the new cells only and routes incrementally, with
+the partitions, SRAMs, pins, clock tree and the M8 and M9 grid kept
+(run record *E1 to E8: ECO 1 on the routed top*). Its sign-off
+configuration ``signoff/aladfar_acq_eco1.toml`` has the same locked limits,
+a [frozen] table on the released DEF and goals on the ECO's figures.
+
+Release 1.1 is not signed off. The ECO's whole run S12 (on layout X8)
+passed the function, equivalence, [frozen], timing and placement checks
+and failed lvs, drc and parasitics on shorts that the stage's incremental
+route had left, and could not run power and ir because of the new
+registers' names. Both causes are fixed in the stage (layout X10), which no
+whole run has judged yet. ``signoff/pending`` lists the items, and release
+1.0.1 (section 6) remains the signed-off release.
+
+2 Tests of the two faults
+=========================
+
+Each fault has a testbench run that fails on release 1.0.1 and passes on
+release 1.1 (verification document, section 7). ``port_stop`` stops port
+clocks at seven points while the other ports run at the shortest grant, and
+checks every other port's seeds and reports, ``s_axis_tready``, the stopped
+ports' reports and their recovery. ``filter_floor`` sends R of 0, 64, 736,
+737 and 262,143 and two malformed SET_FILTERs. On release 1.0.1
+``port_stop`` first sees a DROP_FULL where a DROP_RESET is due and then
+other ports missing their seeds, and ``filter_floor`` sees a seed computed
+with R of 0.
+
+3 Results
+=========
+
+The main figures of release 1.1 are given against release 1.0.1's in the
+following table. Timing is at SS with 5% OCV and 3% setup uncertainty, hold
+at every corner; the figures of the stage are its own extraction.
+
+=============================== ================== ============================================
+Figure                          Release 1.0.1 (S9) Release 1.1
+=============================== ================== ============================================
+setup slack, top                +36.5 ps           S12 passes on X8's faulty parasitics; stage +13.2 ps (X8),
+                                                   +16.6 ps (X10)
+hold slack, top                 +9.6 ps            S12 passes on X8's faulty parasitics; stage +4.6 ps (X8),
+                                                   +7.8 ps (X10)
+static drop, top                1.34%              not judged (S12 could not run ir)
+power on the workload           186.4 mW           not judged (S12 could not run power)
+placed cells, top               33,324             34,759 (1,324 of them the ECO's own)
+flops, top                      5,905              6,021 (116 new, outside the scan chains)
+mutants, top                    90% and 85%        bars met (S12); two survivors in ECO logic
+=============================== ================== ============================================
+
+The ECO's own figures against its goals, which were set from the patch's
+estimate (1,501 cells added, 598 removed, 2,189 nets touched) as half again
+that estimate, are given in the following table (X8, the stage's change
+log).
+
+=============== ========== =========== ==========
+Figure          Goal       X8          Estimate
+=============== ========== =========== ==========
+cells added     2,251      2,029       1,501
+cells removed   897        594         598
+cells moved     0          0           0
+cells resized   0          0           0
+nets rerouted   3,283      2,213       2,189
+=============== ========== =========== ==========
+
+X10 reroutes 862 more nets in its check rounds, some of them already
+counted; the sign-off's count on X10 is @@X10NETS@@.
+
+4 Open items
+============
+
+The items of ``signoff/pending`` are the ECO's lvs, drc and parasitics
+(the stage's shorts, fixed in X10) and its power and ir (the registers'
+names, fixed in X9 and X10). No whole run has judged X10. Open without
+failing a check:
+
+* Two of the ECO's mutants survive the testbench (a constant of the
+  overdue tick count and the reset term of the overdue sample), and the
+  proofs of every survivor were killed for memory in S12. The bars are met.
+* A port released from reset with its clock stopped may be found only from
+  its overdue INIT, 4,096 to 6,144 cycles after its grant block, since the
+  port side of its request mailbox is not cleared without a clock.
+* ``silent_late`` no longer reaches the increment conversion at prior scale
+  7, since its R of 16 is raised to 737.
+* The twelve bench runs take about 90 s in the sign-off on this machine,
+  over the 40 s that it asks for, as release 1.0.1's do.
+* The 116 new flops are outside the scan chains (integration notes,
+  section 5.2).
+* Continuous integration with the ECO's configuration has not been timed
+  from a clean clone, and is expected to exceed its 20-minute aim because
+  of the ECO's mutants.
+
+5 Not run, and estimates
+========================
+
+Besides what section 6.5 lists for release 1.0.1, which holds for release
+1.1 too:
+
+* No ``make signoff`` from a clean checkout of release 1.1 has been run, and
+  no run with the release bars: a configuration's first whole run must
+  record its figures, and S12 was stopped before it wrote them.
+* The partition's whole run in this build, S10, stopped with an error in
+  its rtl check, whose synthesis was killed when the machine ran out of
+  memory. Every other check that it finished passed, and the rtl check
+  alone passed (Q21). The partition is byte for byte that of S8.
+* The flat timing on the ECO's layout (F7) stopped in its own extraction
+  of X9, on the shorts that X10 removes. It has not been run on X10.
+* The hand-off views of the ECO's top and their checks have not been run.
+
+6 Release 1.0.1
+===============
+
+Release 1.0.1 (commit ``0508138``) is signed off at both levels, and its
+notes follow unchanged. Its top is the start of ECO 1, and ``make
+signoff-release`` still runs its top's whole run and own checks.
+
+6.1 Release
+-----------
 
 Release 1.0.1 of Aladfar-ACQ is commit ``0508138``. It fixes the two items
 that release 1.0 (commit ``3cd0aed``) left open, as section 6 describes.
@@ -38,8 +177,8 @@ S9 give it as not applicable; Q14 ran it alone in the same clone.
 checks both levels.
 
 
-2 Contents
-==========
+6.2 Contents
+------------
 
 The release holds the RTL of both levels, the testbench and its records,
 the filter model, the constraints of every mode, the layout flow of both
@@ -63,8 +202,8 @@ constraints         ``sdc/LEVEL_high_rate.sdc``, ``_low_rate.sdc``, ``_scan_shif
 The integration notes say how to load them, what the chip must provide and
 what rests on estimates.
 
-3 Results
-=========
+6.3 Results
+-----------
 
 The main figures of the release runs are given in the following table.
 Timing is at SS with 5% OCV and 3% setup uncertainty, hold at every corner.
@@ -92,8 +231,8 @@ coverage                       partition 98.5% and 95.6%,        S8, S9
                                top 98.4% and 96.0%
 ============================== ================================= ============
 
-4 Open items
-============
+6.4 Open items
+--------------
 
 ``signoff/pending`` is empty. The following item is open without failing a
 check:
@@ -102,8 +241,8 @@ check:
   testbench (three of them in control logic), and their equivalence proof
   was stopped for memory (S9), so each is counted as a survivor. The bars of 85% and 70% are met.
 
-5 Not run, and estimates
-========================
+6.5 Not run, and estimates
+--------------------------
 
 The following were not run, or give estimates only:
 
@@ -149,7 +288,7 @@ The following were not run, or give estimates only:
   held); the probe was run outside the repository. An earlier probe's
   report of ports 3 and 6 stopping was not reproduced.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 (commit ``3cd0aed``) was not signed off. Its top run S7 failed

@@ -494,7 +494,7 @@ Both runs fail on release 1.0.1. ``port_stop`` first reports a DROP_FULL
 where a DROP_RESET is due on port 3, and then the other ports miss their
 seeds because the stopped port holds their dispatch. ``filter_floor``
 first sees a seed computed with R of 0. The runs' logs on release 1.0.1
-are quoted in the run record *E1 to E8: ECO 1 on the routed top*. The
+are quoted in the run record *X1 to X8: ECO 1 on the routed top*. The
 window checks of rules 3 and 4 were seen to fail on a plan with the window
 moved to 6,144 to 6,400 cycles and on one with its end at 4,200 cycles.
 

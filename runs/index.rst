@@ -49,7 +49,28 @@ P8    acq_port     3dc9364   routed       +2.4      0            +10.5   0      
 P12   acq_port     610b694   routed       +8.8      0            +8.5    0        0           6,857
 T16   aladfar_acq  610b694   routed       +30.4     0            +7.0             0           4,716
 T17   aladfar_acq  cf61a6c   routed       +36.3     0            +9.7             0           4,727
+X1    aladfar_acq  (none)    ECO routed   -705.8    \-           +10.9            0
+X2    aladfar_acq  (none)    ECO placed   -60.0     -7.4         +10.3            7,019
+X3    aladfar_acq  (none)    ECO routed   +36.3     0            +8.5             0
+X4    aladfar_acq  cf72354   ECO routed   +36.3     0            +11.1            0
+X5    aladfar_acq  cf72354   ECO routed   +36.3     0            +11.1            0
+X6    aladfar_acq  44696aa   ECO routed   +13.3     0            +8.6             0
+X7    aladfar_acq  44696aa   ECO routed   +36.3     0            +8.0             0
+X8    aladfar_acq  3d9b9d2   ECO routed   +13.2     0            +4.6             0 (1,725)   4,883
+X9    aladfar_acq  3d9b9d2+  ECO routed   +13.2     0            +4.6             0 (1,725)   4,883
+X10   aladfar_acq  93577b2   ECO routed   +16.6     0            +7.8             0 (0)
 ===== ============ ========= ============ ========= ============ ======= ======== =========== ==========
+
+X1 to X9 are the ECO's stage on the routed top of T17 (record
+``X1_X8_eco1.rst``), with slack in the stage's own extraction. Runs without
+a commit ran on a working tree between commits; X4 and X5 ran at the
+commit named with the patch of the next commits' RTL. The router reported
+no violation at the end of X8 and X9, but its check of the whole block on
+the saved database found 1,725 (in brackets). X9 is X8 with the new
+registers' names escaped (``+``: working tree). X10 adds the check of the
+whole block after the route, whose first round found the 1,725 and whose
+second found none. The area of X8 is the
+placed cell area of ``make cell-classes`` on it.
 
 T11 to T13 are recorded in ``T11_T13_top_grid_and_cells.rst``. The commit
 marked * holds the run's grid and constraints, but T11 ran without the
@@ -103,6 +124,20 @@ Q14 both        0508138  ``--only lock`` in the release clone       PASS        
 R6  both        0508138  ``make scan-sim xsim reports``, clone      PASS               ``doc/reports``
 F6  both        0508138  ``make flat`` in the release clone         PASS               ``doc/reports``
 H3  both        0508138  ``make handoff-checks`` in the clone       PASS               ``signoff_excerpts.rst``
+S10 acq_port    980153b  ``signoff run ... --release``, stopped     rtl ERROR (memory) ``signoff_excerpts.rst``
+Q15 eco1        cf72354  ``--only frozen`` on X3                    2 items FAIL       ``X1_X8_eco1.rst``
+Q16 eco1        cf72354  ``--only ...,equiv`` on X4, stopped        equiv FAIL         ``X1_X8_eco1.rst``
+Q17 eco1        cf72354  ``--only ...,equiv`` on X5, stopped        equiv FAIL         ``X1_X8_eco1.rst``
+Q18 eco1        44696aa  ``--only ...,equiv`` on X6, stopped        equiv FAIL         ``X1_X8_eco1.rst``
+Q19 eco1        44696aa  ``--only equiv,...`` on X7, stopped        equiv FAIL         ``X1_X8_eco1.rst``
+Q20 eco1        3d9b9d2  ``--only equiv`` on X8                     PASS               ``X1_X8_eco1.rst``
+Q21 acq_port    980153b  ``--only rtl``                             PASS               ``signoff_excerpts.rst``
+S11 eco1        3d9b9d2  ``signoff run ... --record``, stopped      bench FAIL         ``signoff_excerpts.rst``
+S12 eco1        3d9b9d2  ``signoff run ... --record`` on X8         lvs, drc FAIL      ``signoff_excerpts.rst``
+R7  aladfar_acq 3d9b9d2  ``make scan-sim eco1-xsim reports`` on X8  PASS               ``signoff_excerpts.rst``
+Q22 eco1        3d9b9d2+ ``--only parasitics,power,ir`` on X9       stopped, no result ``signoff_excerpts.rst``
+Q23 eco1        93577b2  ``--only lvs,parasitics,power,ir,...`` X10 @@Q23VERDICT@@     ``signoff_excerpts.rst``
+F7  both        3d9b9d2+ ``make flat FLAT_SOURCE=flow`` on X9       extraction stops   ``signoff_excerpts.rst``
 === =========== ======== ========================================== ================== ==================================
 
 R1 reads the flow's routed databases of P7 and T10, F1 the sign-off
@@ -127,6 +162,16 @@ checks R6, F6 and H3 ran there, as ``make release`` runs them after the
 partition. Q12 and H2 ran in the project's build on copies of the clone's
 layouts.
 
+S10 to S12, Q15 to Q22, R7 and F7 ran in the project's build (``eco1``
+stands for the configuration ``aladfar_acq_eco1``). S10 ran on P12, whose
+build is byte for byte that of the release clone of S8; its rtl check's
+synthesis was killed when the machine ran out of memory, and it was
+stopped during its timing audits after every other finished check had
+passed. S11 stopped on the bench, whose runs read the released records
+from the project's root (commit ``3d9b9d2`` gives each run the copy's
+folder). The Q runs on X3 to X7 were stopped once a new layout replaced the
+one they read.
+
 2 Records
 =========
 
@@ -148,4 +193,6 @@ layouts.
   shift outputs from the scan_clk pin, flat port skew by domain.
 - ``S6_T17_top_grid_slivers.rst``: M7 slivers of the top's grid broke a via rule.
 - ``H1_H2_top_view_extraction.rst``: the top's Liberty views on the sign-off's extraction.
+- ``X1_X8_eco1.rst``: ECO 1 on the routed top, from the first patch to an
+  equivalent netlist.
 - ``signoff_excerpts.rst``: verdict lines of the sign-off runs.

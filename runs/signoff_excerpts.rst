@@ -389,3 +389,48 @@ in the same clone at commit 0508138, after S8, in 3 hours 22 minutes::
 
 The sdc item that failed in S7, the functional outputs' budgets in scan
 shift, passes with the budgets on the mean arrival (commit 19cb5d7).
+
+10 Runs of release 1.1 (ECO 1)
+==============================
+
+S12, ``signoff run signoff/aladfar_acq_eco1.toml --record`` on the ECO's
+layout X8 in the project's build at commit 3d9b9d2. It was stopped during
+its timing audits (sdc, constrained, exceptions, clocks, routing and the
+record had not ended), so it gave no verdict line and wrote no record::
+
+    PASS  lock, size, structure, equiv (6 of 6), bench (32 of 32), design,
+          placement, crossings, coverage, gatesim (24 of 24), rtl (7 of 7),
+          frozen (10 of 10), grid, mutants, electrical, corners,
+          slack (60 of 60), macros
+    FAIL  lvs          6 of 7 items passed, 2594 s
+          fail shorts: 131 shorts: _05782_ to eco1_n1190 to eco1_n1314 to
+          eco1_n1384, _11646_ to net20130, _02619_ to net20656, ...
+    FAIL  parasitics   0 of 3 items passed, 2606 s
+          fail SS: 262 of 41518 loaded nets have no or partial parasitics
+          (unrouted or open?): clknet_leaf_102__06706_, ...
+    ERROR power        the parasitics do not fit the layout
+          (net u_state_engine.due_ticks\[4\]$_SDFFE_PP0P_ not found)
+    ERROR ir           (the same)
+    FAIL  drc          3 of 12 items passed, 5191 s
+          fail rule/M4.S.2: 178 of 'Min. horizontal spacing between M4 : 40nm'
+          at (355.88, 36.35) in aladfar_acq, ...
+    note: frozen: clock_tree: frozen.except allows 116 changes
+    note: frozen: placement: frozen.except allows 594 changes
+
+Q20, ``--only equiv`` on X8, before S12::
+
+    PASS  equiv        6 of 6 items passed, 92 s
+
+S10, the partition's whole run in the project's build, stopped during its
+timing audits after::
+
+    ERROR rtl          0 of 1 items passed, 1312 s
+          error run: read_slang: yosys exited with -9: no output
+    PASS  lock, placement, size, structure, design, grid, equiv, crossings,
+          lvs, electrical, parasitics, slack (51 of 51), corners,
+          bench (18 of 18), coverage, routing, drc, gatesim (24 of 24),
+          power, ir, mutants
+
+and Q21, ``--only rtl`` on the same partition::
+
+    PASS  rtl          6 of 6 items passed, 1011 s

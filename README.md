@@ -21,51 +21,75 @@ SRAMs in olive at the ends. Fill and taps are left out.
 
 ## Status
 
-Release 1.0.1 is commit `0508138` (tag `release-1.0.1`), and **it is signed
-off at both levels** (S8, S9). It fixes the two
-items that release 1.0 (commit `3cd0aed`) left open: the top's scan-shift
-output budgets, which the sign-off's sdc check failed in S7, and the top's
-Liberty views, which missed the hand-off check in H1. Its sign-off ran from
-a clean clone with the sign-off's release bars (`make release`): the
-partition's whole run S8 at commit `8fe4370`, whose inputs are those of
-the release commit, then the top's whole run S9 and the own checks at the
-release commit in the same clone.
+**Release 1.1 (ECO 1) is not signed off.** Release 1.0.1 (commit `0508138`,
+tag `release-1.0.1`) remains the signed-off release (S8 and S9 gave SIGNOFF
+PASS at both levels with the release bars). Release 1.1 is release 1.0.1
+with ECO 1, a functional change of the top brought into its routed top by a
+scripted stage (`eco/`, `flow/aladfar_acq/eco1.tcl`, run record
+`runs/X1_X8_eco1.rst`). It fixes the two faults that release 1.0.1 listed:
 
-| Level | Run | Verdict |
-|---|---|---|
-| `acq_port` | S8, `signoff run signoff/acq_port.toml --release` | **SIGNOFF PASS**, 27 checks passed |
-| `aladfar_acq` | S9, `signoff run signoff/aladfar_acq.toml --release` | **SIGNOFF PASS**, 29 checks passed |
+- a port whose clock stops no longer holds the other ports or the MAC
+  interface; the top takes it as stopped and treats it as a port held in
+  reset until its `pN_rst_n` (interface specification, section 2.1);
+- SET_FILTER raises an R below 737 to 737 and reports the R that was sent
+  (CLAMPED, code 9).
 
-The lock check found no locked files beside the clone and stands as not
-applicable in both runs. A run of the lock check alone in the same clone
-at the release commit passed at both levels (Q14).
+Each fault has a testbench run that fails on release 1.0.1 and passes on
+release 1.1 (`port_stop`, `filter_floor`; verification document, section 7).
+The ECO's design review (ten cases) is in `doc/design_review.rst`, section 3.
 
-Every own check passed in the release clone: the scan shift simulation
-of every chain, the four-state run, the routed clock and layout reports
-with the placed cells by class (R6), the flat timing across both levels
-(F6), and the hand-off views with their manifest and checks (H3). The
-LEF, GDS, Liberty and SDC checks pass at both levels.
+The ECO's whole sign-off run S12 (`signoff run signoff/aladfar_acq_eco1.toml
+--record`, project build, layout X8) passed the function checks (lock,
+design, bench, coverage, mutants, gate simulation, equivalence against the
+patched synthesis and the patched RTL), the [frozen] check, placement,
+grid, crossings, slack (60 of 60), electrical and corners, and failed:
 
-Closed: both levels' sign-off with the release bars, every own check, the
-hand-off views and their checks, and the two items that release 1.0 left
-open. Open, without failing a check (details in `doc/release_notes.rst`):
+- **lvs** and **drc**: 131 shorts and spacing faults on M2 to M6, between nets that the ECO rerouted and kept wires,
+  clock leaves among them. The router's incremental run reported no
+  violation, but its check of the whole block on the saved database found
+  1,725 (402 shorts); the released top has none. The stage now checks the
+  whole block after routing and routes the nets in violation again, in up
+  to four rounds (layout X10, not yet judged by a whole run).
+- **parasitics**: 262 loaded nets, clock leaves that took new flops among
+  them, have no or partial parasitics; the same faulty routing.
+- **power** and **ir** could not run: the new registers were named without
+  the escaped brackets of the released ones, so the sign-off's parasitics
+  did not meet its timer's names. The stage now escapes them (X9, equal to
+  X8 in every other respect).
 
-- six top mutants survive, since their equivalence proof was stopped for
-  memory (S9); the bars of 85% and 70% are met;
-- the partition's views and SPEF come from the flow's own extraction (8.8%
-  more wire capacitance than the sign-off's), and pass the hand-off check;
-- a port clock that stops for good before the port takes its first message
-  stops every port, a case the interface description excludes;
-- the filter can give a negative variance with `cfg_r` at 64 or below;
-- continuous integration takes 53 to 65 minutes against its 20-minute aim.
+These stand in `signoff/pending`. S12 also failed drc on the same faulty routing, and was stopped during its
+timing audits, before its verdict line, to land this work. The partition is unchanged
+and byte for byte release 1.0.1's (S8 gave it SIGNOFF PASS). Its whole run
+in this build, S10, stopped with an error in its rtl check, whose synthesis
+was killed when the machine ran out of memory; every other check that S10
+finished passed, and the rtl check alone then passed (Q21). No `make
+signoff` from a clean checkout of release 1.1 has been run, and no run with
+the release bars, since a configuration's first whole run must record its
+figures.
 
-`signoff/pending` is empty. What was not run and what is an estimate are
-listed in `doc/release_notes.rst`. The verdict lines are in
+Closed in this work: the ECO's patch, stage and configuration, the two
+faults with their tests, the design review of the change, and continuous
+integration in lanes. Open, besides the failures above:
+
+- two of the ECO's mutants survive (the bars are met; their proofs were
+  killed for memory in S12), and so do the earlier ones;
+- a port released from reset with its clock stopped may be found only from
+  its overdue INIT, about 4,000 to 6,000 cycles after its grant block;
+- silent_late no longer reaches the increment conversion at prior scale 7,
+  since R of 16 is raised to 737;
+- the bench's twelve runs take about 90 s in the sign-off on this machine,
+  over the 40 s it asks for, as release 1.0.1's do;
+- CI with the ECO's configuration has not been timed from a clean clone; it
+  is expected to take about 30 minutes, over its 20-minute aim, because of
+  the ECO's mutants (section Building and testing).
+
+What was not run and what is an estimate are listed in
+`doc/release_notes.rst`. The verdict lines are in
 `runs/signoff_excerpts.rst`, and every run in `runs/index.rst`.
 
 **RTL freeze** was declared at commit `a0ff754`. The filter fix (commit
-`94af7ca`, design review case C7) is the one RTL change since, made for the
-failing variance sweep.
+`94af7ca`, design review case C7) is the one change to the released RTL;
+ECO 1 changes the top's RTL only by its patch.
 
 ## Targets and measured results
 
@@ -114,39 +138,60 @@ The project needs:
 - Verilator, Python 3, OpenROAD, KLayout and the ASAP7 platform of
   OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
 
-The test command is `make ci`, which `.ci/run` calls. It runs:
+The test command is `make ci`, which `.ci/run` calls. It first applies
+the ECO's patch to a copy (`make eco1-source`) and then runs five lanes side
+by side (recipes in `ci.mk`). The parts of a lane run one after another, a
+lane stops at its first failing part, and every tool keeps the thread count
+that `tools/` pins. The lanes are listed in the following table, with the
+minutes of a clean-clone run of commit `980153b` (release configuration, no
+ECO yet, four lanes, held to 8 of 15 cores beside another layout job).
 
-- `signoff run signoff/aladfar_acq.toml --only lock,design,bench,coverage,mutants`;
-- the filter model's schedule check and covariance sweep (`make model`);
-- the unit testbenches of the filter, the partition and the top (`make unit`);
-- every testbench run in the four-state simulator (`make bench-4state`);
-- the rate-change run with a pulse check bound into every rate mux, which
-  must see no phase under 470 ps, and its refusal (`make rate-change`);
-- a four-state run from an all-unknown start through both resets, in which
-  no control output may stay unknown (`make xsim`);
-- the partition through placement, with its checks, abstract, timing views
-  and equivalence of the placed netlist (`make flow-port`);
-- the top through placement and first global route (`make flow-top`);
-- the committed north-edge pin table against the top's database (`make north-pins`);
-- a scan shift simulation through every chain of the placed netlists
-  (`make scan-sim`);
-- `signoff run --early` on both levels (`make early`).
+| Lane | Parts | Minutes |
+|---|---|---:|
+| function | `signoff run signoff/aladfar_acq_eco1.toml --only lock,design,bench,coverage`, then the four-state run of the ECO's RTL from an all-unknown start (`eco1-xsim`) | 3.2 |
+| mutants | `signoff run signoff/aladfar_acq_eco1.toml --only mutants` | not measured in CI |
+| simulation | unit testbenches of the filter, the partition and the top; the rate-change run with its pulse check and refusal | 15.0 |
+| model | the filter model's schedule check and its refusal, and the covariance sweep of 1,200 bursts | 18.4 |
+| layout | the partition through global placement with its checks, abstract and equivalence of the placed netlist (`flow-port`); scan shift through the placed partition; the top's synthesis and floorplan with the north pin table; `signoff run --early` on the placed partition's DEF and on the top's synthesized netlist | 16.1 |
 
-Clean-clone runs of `.ci/run` with an empty HOME passed at commit `0508138` (65 minutes) and at commit `4673277` (53 minutes).
+That run passed in 18.4 minutes, against 80 minutes for the former serial
+`make ci` of the same commit on the same machine. The model lane, whose
+covariance sweep runs in one thread, is the longest there. CI now runs the
+function checks of the configuration that ships, the ECO's, whose RTL and
+testbench are a patch and can change from landing to landing, so its
+mutants run in a lane of their own. In the sign-off's whole runs the top's
+mutants took about 28 minutes, so a CI run with them is expected to take
+about 30 minutes, over the 20-minute aim; no clean-clone run with the ECO's
+configuration has been timed yet. The release configuration's mutants do
+not run in CI: its RTL and testbench are locked, so they can give no other
+result than at the release, and they run in `make signoff-release`. A CI
+that runs the release configuration (`make ci CI_CONFIG=signoff/aladfar_acq.toml`)
+fails unless its lock check passed.
+
+`make nightly` runs what CI leaves out: the top through placement and first
+global route (`flow-top`), the north pin table on the top's placed database
+(`north-pins`), the scan shift through the placed top (`scan-sim`), the
+early sign-off of the placed top (`early-top`), and every testbench run in
+the four-state simulator (`bench-4state`). The scan shift through the
+routed top and the top's whole run are also part of `make signoff`.
 
 `make port` and `make top` take both levels to routed databases, GDS and
-hand-off views (about 5 minutes together). `make signoff` builds both levels
-and then runs the whole sign-off of the partition and of the top, one after
-the other, and the project's own checks: the scan shift simulation, the
-four-state run, the routed clock and layout reports with the placed cells by
-class (`make reports`, committed in `doc/reports`) and flat timing of the
-top with all eight partitions (`make flat`). `make release` is `make
-signoff` with the sign-off's release bars, followed by the hand-off views and
-their checks. The whole runs took 2.5 hours for the partition (S8) and 3.4 hours for the top (S9). Each own
-check runs through `scripts/own_check.sh`, which lets a failing check pass
-only while it stands in `signoff/pending`, and each has a refusal target
-that feeds it a bad input. `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`, which the sign-off compares every later run with.
+hand-off views, and `make eco1` brings ECO 1 into the routed top (patched
+copy, synthesis, patch of the changed cones, the ECO's stage, GDS and views;
+about 15 minutes). `make signoff` builds both levels and the ECO, then runs
+the whole sign-off of the partition and of the ECO's top, one after the
+other, and the project's own checks on the ECO's layout (`make eco1-own`):
+the scan shift simulation, the four-state run of the ECO's RTL, the routed
+clock and layout reports with the placed cells by class, and flat timing of
+the top with all eight partitions. `make signoff-release` runs release
+1.0.1's top and its own checks. `make release` is `make signoff` with the
+sign-off's release bars, followed by the hand-off views and their checks,
+which are the ECO's top's. Each own check runs through
+`scripts/own_check.sh`, which lets a failing check pass only while it
+stands in `signoff/pending`, and each has a refusal target that feeds it a
+bad input. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, which the
+sign-off compares every later run with; a configuration's first whole run
+must record.
 
 `make handoff` collects the hand-off views of both levels into
 `build/handoff` with a manifest, and `make handoff-checks` checks them
@@ -165,7 +210,10 @@ targets. Build results go to `build/`, which is not part of the repository.
   scan, reset and rate-change runs.
 - `doc/design_review.rst`: review cases, their fixes and the runs that cover them.
 - `doc/integration.rst`: notes and hand-off views for chip integration.
-- `doc/release_notes.rst`: what release 1.0.1 contains, what is open, and what release 1.0 left open.
+- `doc/release_notes.rst`: what release 1.1 changes and contains, what is open, and the notes of
+  releases 1.0.1 and 1.0.
+- `eco/`: ECO 1 as a patch of the released sources, with its make steps;
+  `doc/reports/eco1_changes.rst` lists every cell that the ECO removed, with the reason.
 - `doc/reports/`: the routed clock report, flat timing, hand-off checks, cells by unit and the
   north-edge pin order.
 - `constraints/README.rst`: clocks, modes and port budgets of both levels.
