@@ -42,8 +42,10 @@ passed the function, equivalence, [frozen], timing and placement checks
 and failed lvs, drc and parasitics on shorts that the stage's incremental
 route had left, and could not run power and ir because of the new
 registers' names. Both causes are fixed in the stage (layout X10), which no
-whole run has judged yet. ``signoff/pending`` lists the items, and release
-1.0.1 (section 6) remains the signed-off release.
+whole run has judged yet; on X10 lvs, parasitics, power, slack and frozen
+pass (Q23, ``--only`` checks, stopped before ir, routing and goals ended).
+``signoff/pending`` lists drc and ir, which have not been run on X10, and
+release 1.0.1 (section 6) remains the signed-off release.
 
 2 Tests of the two faults
 =========================
@@ -73,7 +75,7 @@ setup slack, top                +36.5 ps           S12 passes on X8's faulty par
 hold slack, top                 +9.6 ps            S12 passes on X8's faulty parasitics; stage +4.6 ps (X8),
                                                    +7.8 ps (X10)
 static drop, top                1.34%              not judged (S12 could not run ir)
-power on the workload           186.4 mW           not judged (S12 could not run power)
+power on the workload           186.4 mW           passes on X10 (Q23; S12 could not run it)
 placed cells, top               33,324             34,759 (1,324 of them the ECO's own)
 flops, top                      5,905              6,021 (116 new, outside the scan chains)
 mutants, top                    90% and 85%        bars met (S12); two survivors in ECO logic
@@ -95,14 +97,16 @@ nets rerouted   3,283      2,213       2,189
 =============== ========== =========== ==========
 
 X10 reroutes 862 more nets in its check rounds, some of them already
-counted; the sign-off's count on X10 is @@X10NETS@@.
+counted; the sign-off's goals check on X10 did not end before Q23 was
+stopped.
 
 4 Open items
 ============
 
-The items of ``signoff/pending`` are the ECO's lvs, drc and parasitics
-(the stage's shorts, fixed in X10) and its power and ir (the registers'
-names, fixed in X9 and X10). No whole run has judged X10. Open without
+The items of ``signoff/pending`` are the ECO's drc (the stage's shorts,
+fixed in X10, where lvs and parasitics pass) and its ir (the registers'
+names, fixed in X9 and X10, where power passes). No whole run has judged
+X10. Open without
 failing a check:
 
 * Two of the ECO's mutants survive the testbench (a constant of the

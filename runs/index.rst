@@ -133,10 +133,10 @@ Q19 eco1        44696aa  ``--only equiv,...`` on X7, stopped        equiv FAIL  
 Q20 eco1        3d9b9d2  ``--only equiv`` on X8                     PASS               ``X1_X8_eco1.rst``
 Q21 acq_port    980153b  ``--only rtl``                             PASS               ``signoff_excerpts.rst``
 S11 eco1        3d9b9d2  ``signoff run ... --record``, stopped      bench FAIL         ``signoff_excerpts.rst``
-S12 eco1        3d9b9d2  ``signoff run ... --record`` on X8         lvs, drc FAIL      ``signoff_excerpts.rst``
+S12 eco1        3d9b9d2  ``signoff run ... --record`` on X8, stopped lvs, drc FAIL      ``signoff_excerpts.rst``
 R7  aladfar_acq 3d9b9d2  ``make scan-sim eco1-xsim reports`` on X8  PASS               ``signoff_excerpts.rst``
 Q22 eco1        3d9b9d2+ ``--only parasitics,power,ir`` on X9       stopped, no result ``signoff_excerpts.rst``
-Q23 eco1        93577b2  ``--only lvs,parasitics,power,ir,...`` X10 @@Q23VERDICT@@     ``signoff_excerpts.rst``
+Q23 eco1        93577b2  ``--only lvs,parasitics,power,ir,...`` X10 lvs, power PASS     ``signoff_excerpts.rst``
 F7  both        3d9b9d2+ ``make flat FLAT_SOURCE=flow`` on X9       extraction stops   ``signoff_excerpts.rst``
 === =========== ======== ========================================== ================== ==================================
 

@@ -434,3 +434,19 @@ timing audits after::
 and Q21, ``--only rtl`` on the same partition::
 
     PASS  rtl          6 of 6 items passed, 1011 s
+
+Q23, ``--only lvs,parasitics,power,ir,slack,routing,frozen,goals`` on X10
+(``-D top_build``) at commit 93577b2, stopped before ir, routing and goals
+ended. Each FAIL below is only the sign-off's demand to remove the pending
+row of an item that now passes::
+
+    PASS  frozen       10 of 10 items passed, 598 s
+    FAIL  power        20 of 21 items passed, 1197 s
+          fail pending/*: nothing fails under the pending row aladfar_acq_eco1:power: remove the row
+    FAIL  lvs          7 of 8 items passed, 2124 s
+          fail pending/*: nothing fails under the pending row aladfar_acq_eco1:lvs: remove the row
+    FAIL  parasitics   3 of 4 items passed, 2364 s
+          fail pending/*: nothing fails under the pending row aladfar_acq_eco1:parasitics: remove the row
+    PASS  slack        60 of 60 items passed, 2366 s
+
+The rows of lvs, parasitics and power are removed since.

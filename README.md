@@ -55,9 +55,10 @@ grid, crossings, slack (60 of 60), electrical and corners, and failed:
 - **power** and **ir** could not run: the new registers were named without
   the escaped brackets of the released ones, so the sign-off's parasitics
   did not meet its timer's names. The stage now escapes them (X9, equal to
-  X8 in every other respect).
+  X8 in every other respect), and power passes on X10 (Q23, run of
+  `--only` checks on X10).
 
-These stand in `signoff/pending`. S12 also failed drc on the same faulty routing, and was stopped during its
+The drc and ir items stand in `signoff/pending`; the others pass on X10. S12 also failed drc on the same faulty routing, and was stopped during its
 timing audits, before its verdict line, to land this work. The partition is unchanged
 and byte for byte release 1.0.1's (S8 gave it SIGNOFF PASS). Its whole run
 in this build, S10, stopped with an error in its rtl check, whose synthesis
@@ -92,6 +93,10 @@ What was not run and what is an estimate are listed in
 ECO 1 changes the top's RTL only by its patch.
 
 ## Targets and measured results
+
+The table gives the signed-off release 1.0.1. Release 1.1's figures against
+it, and the ECO's figures against its goals, are in `doc/release_notes.rst`
+(section 3), since no whole run has yet judged release 1.1's layout X10.
 
 Figures come from the runs named in the last column, all on the layouts of
 P12 (partition) and T17 (top). S8 ran at `8fe4370`, and S9, R6, F6 and H3
