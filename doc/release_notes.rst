@@ -121,9 +121,9 @@ failing a check:
   over the 40 s that it asks for, as release 1.0.1's do.
 * The 116 new flops are outside the scan chains (integration notes,
   section 5.2).
-* Continuous integration with the ECO's configuration has not been timed
-  from a clean clone, and is expected to exceed its 20-minute aim because
-  of the ECO's mutants.
+* Continuous integration with the ECO's configuration passed from a clean
+  clone of ``b1c5b10`` in 57 minutes, over its 20-minute aim, because of
+  the ECO's mutants (56.8 minutes).
 
 5 Not run, and estimates
 ========================

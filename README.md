@@ -12,7 +12,8 @@ port partition `acq_port`, placed eight times.
 
 ![Placed cells of the routed top and its partitions](doc/images/aladfar_acq_layout.png)
 
-The picture shows the placed cells of the routed top (run T17) with the
+The picture shows the placed cells of the routed top after ECO 1 (run X8,
+whose placement X10 keeps; the ECO's cells are drawn as spine logic) with the
 cells of the routed partition (run P12) drawn into each of its eight
 instances: partition logic in green, the top's spine logic in blue, port
 buffers in red (the band above the partitions and the partitions' own at
@@ -80,9 +81,9 @@ integration in lanes. Open, besides the failures above:
   since R of 16 is raised to 737;
 - the bench's twelve runs take about 90 s in the sign-off on this machine,
   over the 40 s it asks for, as release 1.0.1's do;
-- CI with the ECO's configuration has not been timed from a clean clone; it
-  is expected to take about 30 minutes, over its 20-minute aim, because of
-  the ECO's mutants (section Building and testing).
+- CI with the ECO's configuration passed from a clean clone in 57 minutes,
+  over its 20-minute aim, because of the ECO's mutants (56.8 minutes, peak
+  44 GB; section Building and testing).
 
 What was not run and what is an estimate are listed in
 `doc/release_notes.rst`. The verdict lines are in
@@ -148,30 +149,31 @@ the ECO's patch to a copy (`make eco1-source`) and then runs five lanes side
 by side (recipes in `ci.mk`). The parts of a lane run one after another, a
 lane stops at its first failing part, and every tool keeps the thread count
 that `tools/` pins. The lanes are listed in the following table, with the
-minutes of a clean-clone run of commit `980153b` (release configuration, no
-ECO yet, four lanes, held to 8 of 15 cores beside another layout job).
+minutes of a clean-clone run of `.ci/run` at commit `b1c5b10` with an empty
+HOME on an otherwise idle machine, which passed in 57 minutes.
 
 | Lane | Parts | Minutes |
 |---|---|---:|
-| function | `signoff run signoff/aladfar_acq_eco1.toml --only lock,design,bench,coverage`, then the four-state run of the ECO's RTL from an all-unknown start (`eco1-xsim`) | 3.2 |
-| mutants | `signoff run signoff/aladfar_acq_eco1.toml --only mutants` | not measured in CI |
-| simulation | unit testbenches of the filter, the partition and the top; the rate-change run with its pulse check and refusal | 15.0 |
-| model | the filter model's schedule check and its refusal, and the covariance sweep of 1,200 bursts | 18.4 |
-| layout | the partition through global placement with its checks, abstract and equivalence of the placed netlist (`flow-port`); scan shift through the placed partition; the top's synthesis and floorplan with the north pin table; `signoff run --early` on the placed partition's DEF and on the top's synthesized netlist | 16.1 |
+| function | `signoff run signoff/aladfar_acq_eco1.toml --only lock,design,bench,coverage`, then the four-state run of the ECO's RTL from an all-unknown start and its refusal (`eco1-xsim`) | 2.7 |
+| mutants | `signoff run signoff/aladfar_acq_eco1.toml --only mutants` (peak 44 GB) | 56.8 |
+| simulation | unit testbenches of the filter, the partition and the top; the rate-change run with its pulse check and refusal | 12.3 |
+| model | the filter model's schedule check and its refusal, and the covariance sweep of 1,200 bursts | 15.6 |
+| layout | the partition through global placement with its checks, abstract and equivalence of the placed netlist (`flow-port`); scan shift through the placed partition; the top's synthesis and floorplan with the north pin table; `signoff run --early` on the placed partition's DEF and on the top's synthesized netlist | 11.1 |
 
-That run passed in 18.4 minutes, against 80 minutes for the former serial
-`make ci` of the same commit on the same machine. The model lane, whose
-covariance sweep runs in one thread, is the longest there. CI now runs the
+Without the mutants lane every lane ends within 16 minutes; a clean clone
+of commit `980153b`, running the release configuration in these lanes,
+passed in 18.4 minutes against 80 minutes for the former serial `make ci`.
+The mutants hold CI at 57 minutes, against its 20-minute aim: CI runs the
 function checks of the configuration that ships, the ECO's, whose RTL and
-testbench are a patch and can change from landing to landing, so its
-mutants run in a lane of their own. In the sign-off's whole runs the top's
-mutants took about 28 minutes, so a CI run with them is expected to take
-about 30 minutes, over the 20-minute aim; no clean-clone run with the ECO's
-configuration has been timed yet. The release configuration's mutants do
-not run in CI: its RTL and testbench are locked, so they can give no other
-result than at the release, and they run in `make signoff-release`. A CI
-that runs the release configuration (`make ci CI_CONFIG=signoff/aladfar_acq.toml`)
-fails unless its lock check passed.
+testbench are a patch that can change from landing to landing, so its
+mutants must run, and their fifty drawn mutants each repeat the twelve
+bench runs, which take about 90 s together. The release configuration's
+mutants do not run in CI: its RTL and testbench are locked, so they can give
+no other result than at the release, and they run in `make signoff-release`.
+A CI that runs the release configuration (`make ci
+CI_CONFIG=signoff/aladfar_acq.toml`) fails unless its lock check passed.
+One clean-clone run with the ECO's configuration has been timed, not
+three.
 
 `make nightly` runs what CI leaves out: the top through placement and first
 global route (`flow-top`), the north pin table on the top's placed database
