@@ -88,3 +88,11 @@ eco1-xsim:
 	$(MAKE) --no-print-directory xsim XPROP_DESIGN=$(ECO1_DIR)/design.json XPROP_WORK=$(ECO1_DIR)/ownchecks/xprop \
 	  XPROP_STATUS_TX=$(ECO1_SRC)/rtl/top/status_tx.sv \
 	  XPROP_MODELS="$(sort $(wildcard $(ECO1_SRC)/tb/models/*_ASAP7_75t_R.sv))"
+
+# copies of the ECO's clock, layout and flat-timing summaries kept with the documents
+.PHONY: eco1-doc
+eco1-doc:
+	@mkdir -p doc/reports/eco1
+	test -s $(ECO1_DIR)/reports/clocks/summary.rst && cp $(ECO1_DIR)/reports/clocks/summary.rst doc/reports/eco1/clock_summary.rst
+	test -s $(ECO1_DIR)/reports/layout.rpt && cp $(ECO1_DIR)/reports/layout.rpt doc/reports/eco1/layout.rpt
+	test -s $(ECO1_DIR)/flat/summary.rst && cp $(ECO1_DIR)/flat/summary.rst doc/reports/eco1/flat_summary.rst
