@@ -2,9 +2,9 @@
 .. H1_H2_top_view_extraction.rst : top Liberty views against the layout
 .. ============================================================================
 
-==============================================
+================================================
 H1 and H2: extraction of the top's timing views
-==============================================
+================================================
 
 1 Failing lines
 ===============

@@ -32,7 +32,8 @@ X1    credit gate inside do_dispatch,  1,627    985      -705.8  +10.9     0    
       overdue check in one cycle,
       no repair
 X2    overdue check registered,        2,130    1,611    -60.0   \-        7,019    stopped at
-      repair of new cells                                (placed)          (pass 14) 14 passes
+      repair of new cells                                placed            at pass  14 passes
+                                                                           14
 X3    do_dispatch spliced through a    664      63       +36.3   +8.5      0        48 flops on
       kept AND                                                                      one leaf
 X4    at most 4 new flops a clock      664      63       +36.3   +11.1     0        equivalence

@@ -133,11 +133,16 @@ Q19 eco1        44696aa  ``--only equiv,...`` on X7, stopped        equiv FAIL  
 Q20 eco1        3d9b9d2  ``--only equiv`` on X8                     PASS               ``X1_X8_eco1.rst``
 Q21 acq_port    980153b  ``--only rtl``                             PASS               ``signoff_excerpts.rst``
 S11 eco1        3d9b9d2  ``signoff run ... --record``, stopped      bench FAIL         ``signoff_excerpts.rst``
-S12 eco1        3d9b9d2  ``signoff run ... --record`` on X8, stopped lvs, drc FAIL      ``signoff_excerpts.rst``
+S12 eco1        3d9b9d2  ``--record`` run on X8, stopped            lvs, drc FAIL      ``signoff_excerpts.rst``
 R7  aladfar_acq 3d9b9d2  ``make scan-sim eco1-xsim reports`` on X8  PASS               ``signoff_excerpts.rst``
 Q22 eco1        3d9b9d2+ ``--only parasitics,power,ir`` on X9       stopped, no result ``signoff_excerpts.rst``
-Q23 eco1        93577b2  ``--only lvs,parasitics,power,ir,...`` X10 lvs, power PASS     ``signoff_excerpts.rst``
+Q23 eco1        93577b2  ``--only lvs,parasitics,...`` on X10       lvs, power PASS    ``signoff_excerpts.rst``
 F7  both        3d9b9d2+ ``make flat FLAT_SOURCE=flow`` on X9       extraction stops   ``signoff_excerpts.rst``
+S13 eco1        6d1bd93  ``--record`` run on X10, stopped           no verdict         ``signoff_excerpts.rst``
+L1  both        6d1bd93  ``make layouts`` in a clean clone          X10 rebuilt equal  ``runs/index.rst``
+R8  aladfar_acq 6d1bd93  ``make scan-sim eco1-xsim reports``, X10   PASS               ``doc/reports/eco1``
+F8  both        6d1bd93  ``make flat`` on X10                       PASS               ``doc/reports/eco1``
+H4  aladfar_acq d688338  ``make handoff-checks`` on X10, stopped    no result          ``runs/index.rst``
 === =========== ======== ========================================== ================== ==================================
 
 R1 reads the flow's routed databases of P7 and T10, F1 the sign-off
@@ -171,6 +176,17 @@ passed. S11 stopped on the bench, whose runs read the released records
 from the project's root (commit ``3d9b9d2`` gives each run the copy's
 folder). The Q runs on X3 to X7 were stopped once a new layout replaced the
 one they read.
+
+S13, L1, R8, F8 and H4 ran while the machine of the project's build was in
+use; S13 and H4 were stopped when that machine was restarted, and its build
+folders went with it. L1 ran in a clean clone of 6d1bd93, once again after
+an out-of-memory stop in the top's views beside S13 (``make`` resumed at
+the stage that stopped): its DEFs of the partition, the released top and
+the ECO's layout, the ECO's change log and its synthesized netlist equal
+those of the project's build byte for byte, and its GDS differ only in
+their time stamps. So X10 is rebuilt from committed files. R8 ran the
+scan shift, the four-state run and the reports; F8 is the flat timing on
+X10 with S13's parasitics of the top and those of the partition's run.
 
 2 Records
 =========

@@ -450,3 +450,24 @@ row of an item that now passes::
     PASS  slack        60 of 60 items passed, 2366 s
 
 The rows of lvs, parasitics and power are removed since.
+
+S13, ``signoff run signoff/aladfar_acq_eco1.toml --record -D
+top_build=build/eco1x10/flow_top`` on X10 in the project's build at commit
+6d1bd93. It was stopped when the machine was restarted, during its timing
+audits, before ir, routing, macros, goals and the record had ended, so it
+gave no verdict line and wrote no record; its folder went with the
+machine. The checks that had ended, as its log read then::
+
+    PASS  lock, size, structure, design, equiv, bench, placement,
+          crossings, coverage, gatesim, rtl, frozen, parasitics,
+          electrical, slack (60 of 60), corners, mutants, power (20 of 20),
+          grid, lvs (7 of 7)
+    FAIL  drc          every rule item passed; the one failed item:
+          fail pending/*: nothing fails under the pending row aladfar_acq_eco1:drc: remove the row
+
+Its mutants check passed with two of the ECO's mutants surviving (a
+constant bit of the overdue tick compare, ``state_engine.sv`` line 317, and
+the reset term of the overdue sample held at 1, line 289, in the patched
+source), and the proofs of the survivors were killed for memory. The drc
+row of ``signoff/pending`` is removed since, and so is the ir row, which no
+run has yet judged on X10, so that the next whole run judges it.

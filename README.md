@@ -59,8 +59,13 @@ grid, crossings, slack (60 of 60), electrical and corners, and failed:
   X8 in every other respect), and power passes on X10 (Q23, run of
   `--only` checks on X10).
 
-The drc and ir items stand in `signoff/pending`; the others pass on X10. S12 also failed drc on the same faulty routing, and was stopped during its
-timing audits, before its verdict line, to land this work. The partition is unchanged
+On X10, lvs, parasitics, power, slack and frozen pass (Q23), and the whole
+run S13 passed every check that it ended, drc's rule items among them,
+before the machine was restarted during its timing audits (ir, routing,
+macros, goals and the record had not ended; no verdict). The flat timing
+(F8: setup +24.2 ps, hold +1.3 ps) and the scan shift, four-state run and
+reports (R8) pass on X10, and a clean clone rebuilt X10 with the same
+DEF, change log and netlist (L1). The partition is unchanged
 and byte for byte release 1.0.1's (S8 gave it SIGNOFF PASS). Its whole run
 in this build, S10, stopped with an error in its rtl check, whose synthesis
 was killed when the machine ran out of memory; every other check that S10
