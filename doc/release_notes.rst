@@ -37,18 +37,28 @@ the partitions, SRAMs, pins, clock tree and the M8 and M9 grid kept
 configuration ``signoff/aladfar_acq_eco1.toml`` has the same locked limits,
 a [frozen] table on the released DEF and goals on the ECO's figures.
 
-Release 1.1 is not signed off. The ECO's whole run S12 (on layout X8)
-passed the function, equivalence, [frozen], timing and placement checks
-and failed lvs, drc and parasitics on shorts that the stage's incremental
-route had left, and could not run power and ir because of the new
-registers' names. Both causes are fixed in the stage (layout X10). On X10
-lvs, parasitics, power, slack and frozen pass (Q23, ``--only`` checks), and
-the whole run S13 passed every check that it ended, drc's rules among them,
-before the machine was restarted during its timing audits (ir, routing,
-macros, goals and the record had not ended). The flat timing (F8) and the
-scan shift, four-state run and reports (R8) pass on X10, and X10 was
-rebuilt byte for byte from a clean clone (L1). Release 1.0.1 (section 6)
-remains the signed-off release.
+Release 1.1 is not signed off. Its first whole run with a verdict, S15
+(``signoff run signoff/aladfar_acq_eco1.toml --record`` on layout X10),
+passed 28 checks, among them the function checks, equivalence, [frozen],
+lvs, drc, parasitics, timing, power and ir, and failed two:
+
+* **goals**: the ECO reroutes 4,443 nets against its goal of 3,283, which
+  was set as half again the patch's estimate. The stage's check rounds rip
+  up and route again the nets that the router left in violation around the
+  new state-engine cells, where more nets than tracks meet, and the
+  estimate counted none of them. The item stands in ``signoff/pending``;
+  with it open the release bars cannot pass.
+* **levels**: the partition's own run had not yet judged its GDS in the
+  build, which had started empty on a new machine. For the same reason
+  S15's power (39.8 mW) and drop (0.92%) counted the partitions by their
+  Liberty views only. The partition's own run S16 then gave SIGNOFF PASS
+  with the release bars, and Q24 (``--only power,ir,levels --record``)
+  passed levels, ir and power with the partitions' own figures (section 3)
+  and renewed the recorded power.
+
+Earlier runs on X10 (S13, Q23) and the own checks (R8, F8, R9, H5) are in
+``runs/index.rst``; X10 was rebuilt with equal DEFs from two clean clones
+(L1, L4). Release 1.0.1 (section 6) remains the signed-off release.
 
 2 Tests of the two faults
 =========================
@@ -70,57 +80,60 @@ The main figures of release 1.1 are given against release 1.0.1's in the
 following table. Timing is at SS with 5% OCV and 3% setup uncertainty, hold
 at every corner; the figures of the stage are its own extraction.
 
-=============================== ================== ============================================
-Figure                          Release 1.0.1 (S9) Release 1.1
-=============================== ================== ============================================
-setup slack, top                +36.5 ps           S12 passes on X8's faulty parasitics; stage +13.2 ps (X8),
-                                                   +16.6 ps (X10)
-hold slack, top                 +9.6 ps            S12 passes on X8's faulty parasitics; stage +4.6 ps (X8),
-                                                   +7.8 ps (X10)
-static drop, top                1.34%              not judged (S12 could not run ir)
-power on the workload           186.4 mW           passes on X10 (Q23; S12 could not run it)
+=============================== ================== ==================================================
+Figure                          Release 1.0.1 (S9) Release 1.1 (S15 unless named)
+=============================== ================== ==================================================
+setup slack, top                +36.5 ps           +36.5 ps, the same port input path (p4_rx_sym to
+                                                   the partition); flat +24.2 ps (F8)
+hold slack, top                 +9.6 ps            +8.0 ps (FF); flat +7.98 ps, and +1.26 ps in
+                                                   scan shift (F8)
+static drop, top                1.34%              1.34% on VSS, 1.27% on VDD (Q24)
+power on the workload           186.4 mW           186.9 mW (Q24)
+synthesized cells, top          19,428             20,434
 placed cells, top               33,324             34,759 (1,324 of them the ECO's own)
 flops, top                      5,905              6,021 (116 new, outside the scan chains)
-mutants, top                    90% and 85%        bars met (S12); two survivors in ECO logic
-=============================== ================== ============================================
+wire length, top                685,301 um         709,178 um
+mutants, top                    90% and 85%        86.7% of 30 and 80% of 20 in control logic
+coverage, top                   98.4% and 96.0%    98.6% of lines and 96.6% of branches
+=============================== ================== ==================================================
 
 The ECO's own figures against its goals, which were set from the patch's
 estimate (1,501 cells added, 598 removed, 2,189 nets touched) as half again
-that estimate, are given in the following table (X8, the stage's change
-log).
+that estimate, are given in the following table. X8's column is the
+stage's change log; S15's is the sign-off's comparison of X10 with the
+released DEF.
 
-=============== ========== =========== ==========
-Figure          Goal       X8          Estimate
-=============== ========== =========== ==========
-cells added     2,251      2,029       1,501
-cells removed   897        594         598
-cells moved     0          0           0
-cells resized   0          0           0
-nets rerouted   3,283      2,213       2,189
-=============== ========== =========== ==========
+=============== ========== =========== =========== ==========
+Figure          Goal       X8          X10 (S15)   Estimate
+=============== ========== =========== =========== ==========
+cells added     2,251      2,029       2,029       1,501
+cells removed   897        594         594         598
+cells moved     0          0           0           0
+cells resized   0          0           0           0
+nets rerouted   3,283      2,213       4,443       2,189
+=============== ========== =========== =========== ==========
 
-X10 reroutes 862 more nets in its check rounds, some of them already
-counted; the sign-off's goals check on X10 did not end before Q23 was
-stopped.
+The stage's check rounds, added in X10 to remove the shorts that X8's
+incremental route left, account for the rise from X8 to X10; X10 misses
+the goal on nets rerouted.
 
 4 Open items
 ============
 
-The one item of ``signoff/pending`` is the time of continuous
-integration. No whole run has given a verdict on X10. Open without
-failing a check:
+The items of ``signoff/pending`` are the ECO's nets rerouted (goals) and
+the time of continuous integration. Open without failing a check:
 
 * Two of the ECO's mutants survive the testbench (a constant of the
   overdue tick count and the reset term of the overdue sample), and the
-  proofs of every survivor were killed for memory in S12 and S13. The bars
-  are met.
+  proofs of the survivors were stopped for memory in S12, S13 and S15. The
+  bars are met.
 * A port released from reset with its clock stopped may be found only from
   its overdue INIT, 4,096 to 6,144 cycles after its grant block, since the
   port side of its request mailbox is not cleared without a clock.
 * ``silent_late`` no longer reaches the increment conversion at prior scale
   7, since its R of 16 is raised to 737.
-* The twelve bench runs take about 90 s in the sign-off on this machine,
-  over the 40 s that it asks for, as release 1.0.1's do.
+* The twelve bench runs took 41.2 s together in S15, over the 40 s that the
+  ECO asks for; they took about 90 s on the machine of S12.
 * The 116 new flops are outside the scan chains (integration notes,
   section 5.2).
 * Continuous integration with the ECO's configuration passed from a clean
@@ -134,18 +147,21 @@ Besides what section 6.5 lists for release 1.0.1, which holds for release
 1.1 too:
 
 * No ``make signoff`` from a clean checkout of release 1.1 has been run, and
-  no run with the release bars: a configuration's first whole run must
-  record its figures, and S12 was stopped before it wrote them.
-* The partition's whole run in this build, S10, stopped with an error in
-  its rtl check, whose synthesis was killed when the machine ran out of
-  memory. Every other check that it finished passed, and the rtl check
-  alone passed (Q21). The partition is byte for byte that of S8.
+  no run of the ECO's configuration with the release bars: a
+  configuration's first whole run must record its figures, which S15 did,
+  and a whole run of the top takes about two hours on this machine.
+* The partition's whole run S10 stopped with an error in its rtl check,
+  whose synthesis was killed when the machine ran out of memory; S16, alone
+  on the machine, then gave SIGNOFF PASS with the release bars, with every
+  figure as in S8.
 * The flat timing on the ECO's layout X9 (F7) stopped in its own
   extraction, on the shorts that X10 removes; on X10 it passes (F8, setup
   +24.2 ps at SS, hold +8.0 ps at FF in the functional modes and +1.3 ps in
   scan shift, ``doc/reports/eco1``).
 * The hand-off checks of the ECO's top (H4) were stopped with the machine
-  before they ended, and have no result.
+  before they ended; H5 ran them again and they pass
+  (``doc/reports/eco1/handoff_checks.rst``), with the flow's extraction of
+  the partition, since no partition run was in the build yet.
 
 6 Release 1.0.1
 ===============

@@ -143,6 +143,14 @@ L1  both        6d1bd93  ``make layouts`` in a clean clone          X10 rebuilt 
 R8  aladfar_acq 6d1bd93  ``make scan-sim eco1-xsim reports``, X10   PASS               ``doc/reports/eco1``
 F8  both        6d1bd93  ``make flat`` on X10                       PASS               ``doc/reports/eco1``
 H4  aladfar_acq d688338  ``make handoff-checks`` on X10, stopped    no result          ``runs/index.rst``
+L3  both        86d8516  ``make layouts``, project build            built              ``runs/index.rst``
+S14 eco1        86d8516  ``--record`` run on X10                    killed (memory)    ``signoff_excerpts.rst``
+S15 eco1        86d8516  ``--record`` run on X10                    FAIL levels, goals ``signoff_excerpts.rst``
+L4  both        86d8516  ``make layouts`` in a clean clone          equal to L3        ``runs/index.rst``
+H5  both        86d8516  ``make handoff-checks`` on X10             PASS               ``doc/reports/eco1``
+R9  aladfar_acq 86d8516  ``make eco1-own`` on X10                   PASS               ``runs/index.rst``
+S16 acq_port    86d8516  ``signoff run ... --release``              SIGNOFF PASS       ``signoff_excerpts.rst``
+Q24 eco1        86d8516  ``--only power,ir,levels --record``        PASS (power)       ``signoff_excerpts.rst``
 === =========== ======== ========================================== ================== ==================================
 
 R1 reads the flow's routed databases of P7 and T10, F1 the sign-off
@@ -187,6 +195,20 @@ those of the project's build byte for byte, and its GDS differ only in
 their time stamps. So X10 is rebuilt from committed files. R8 ran the
 scan shift, the four-state run and the reports; F8 is the flat timing on
 X10 with S13's parasitics of the top and those of the partition's run.
+
+L3 to R9 ran on a new machine (15 cores, 47 GB), whose build started
+empty: L3 built both levels and the ECO in 15 minutes, and L4, in a clean
+clone of the same commit, gave the same DEFs of the partition, the released
+top and the ECO's layout, the same change log, synthesized netlist and LEF
+views. S14 and S15 ran before the partition's own run in that build, so
+their levels check fails and their power and drop leave the partitions'
+own figures out (``signoff_excerpts.rst``). H5 checked the hand-off views
+of the partition and the ECO's top, with S15's parasitics of the top and
+the flow's extraction of the partition. R9 ran the scan shift, the
+four-state run, the reports and flat timing on X10; with no partition run
+in the build its flat timing read the flow's extraction of both levels
+(setup +17.4 ps at SS, hold +7.8 ps at FF and +2.9 ps in scan shift), and
+its clock and layout reports equal those of R8 line for line.
 
 2 Records
 =========

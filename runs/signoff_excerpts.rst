@@ -471,3 +471,86 @@ the reset term of the overdue sample held at 1, line 289, in the patched
 source), and the proofs of the survivors were killed for memory. The drc
 row of ``signoff/pending`` is removed since, and so is the ir row, which no
 run has yet judged on X10, so that the next whole run judges it.
+
+S14, ``signoff run signoff/aladfar_acq_eco1.toml --record`` on X10 in the
+project's build at commit 86d8516, on a new machine with 47 GB of memory
+and an empty build. After 21 minutes the kernel's out-of-memory killer
+stopped the sign-off's own process (16 GB) while a proof of its mutants'
+survivors held 23 GB; it had passed lock, size, structure, equiv, design,
+bench, crossings, coverage, rtl, frozen, gatesim and placement, and gave no
+verdict::
+
+    bash: line 1: 11057 Killed                  signoff run signoff/aladfar_acq_eco1.toml --record
+
+S15, the same command again at commit 86d8516, with every process that the
+sign-off starts given a higher out-of-memory score than the sign-off's own
+process, so that the kernel stops a tool and not the run. Two of the
+mutants' proofs were then stopped for memory, as the mutants check notes;
+the run took 2 h 5 min::
+
+    PASS  lock, size, structure, equiv, bench, placement, crossings, design,
+          coverage, rtl, frozen, gatesim, grid, power (20 of 20), lvs (7 of 7),
+          macros, parasitics, electrical, corners, slack (60 of 60),
+          mutants, drc (3 of 3), ir (2 of 2), exceptions, clocks,
+          constrained, sdc (46 of 46), routing (6 of 6)
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail acq_port: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  goals        7 of 8 items passed, 0 s
+            fail nets_rerouted: 4443 (at most 3283)
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL aladfar_acq_eco1 (not signed off): 28 passed; failed: levels, goals; not applicable: antenna, rebuilt, faults, record
+    figures: bench_acq_period=800 bench_seed_latency=752 synth_cells=20434 die_area_um2=1.4742e+05
+             core_area_um2=1.4445e+05 cell_area_um2=4882.6 wire_length_um=7.0918e+05 power_mw=39.842
+             period_ns=0.94118 setup_slack_ns=0.036498 hold_slack_ns=0.007957 timed_endpoints=56134
+             exceptions=16 excepted_endpoints=104 max_delays_ns=2.8235
+
+The levels check fails because the build was empty on the new machine and
+the partition's own run had not yet judged its GDS there; ``make signoff``
+runs the partition first. For the same reason the top's power and drop
+counted the partitions only by their Liberty views (the power check's note:
+"the power of acq_port, fakeram_256x128 is only what Liberty and
+power.macro_mw state"), so S15's power of 39.8 mW and drop of 0.92% are not
+those of the whole block. The goals check fails on the rerouted nets,
+which stand in ``signoff/pending``.
+
+Other items of S15: mutants 86.7% of 30 and 80% of 20 in control logic, the
+same eight survivors as S13; coverage 98.6% of lines and 96.6% of branches;
+the twelve bench runs 41.2 s together (``rtl_simulation_s``); [frozen] 0
+changes to ports, pins, pin order, outline, clock tree, placement and M8,
+V8 and M9 outside the listed exceptions; 0 drc violations; 34,759 placed
+cells at 64.0%.
+
+S16, ``signoff run signoff/acq_port.toml --release`` on the partition in the
+project's build at commit 86d8516 (with S15's record and this file's
+changes not yet committed), after S15, alone on the machine; 56 minutes::
+
+    PASS  lock, placement, size, structure, grid, crossings, design, lvs,
+          equiv, parasitics, electrical, slack (51 of 51), corners,
+          coverage, bench (18 of 18), rtl (6 of 6), drc, routing,
+          gatesim (24 of 24), power, ir, mutants, constrained, clocks,
+          exceptions, sdc (32 of 32), goals, record (17 of 17)
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    figures: bench_acq_period=800 bench_seed_latency=752 synth_cells=38206 die_area_um2=10229
+             core_area_um2=10048 cell_area_um2=6856.6 wire_length_um=3.3097e+05 power_mw=18.383
+             period_ns=0.94118 setup_slack_ns=0.010923 hold_slack_ns=0.007499 timed_endpoints=38781
+             exceptions=34 excepted_endpoints=2888 max_delays_ns=0.94118
+    SIGNOFF PASS acq_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its figures equal those of S8 (release 1.0.1) in every digit shown.
+
+Q24, ``signoff run signoff/aladfar_acq_eco1.toml --only power,ir,levels
+--record --out build/signoff/q24_eco1`` after S16, in the same build and
+at the same commit; 14 minutes::
+
+    PASS  power        20 of 20 items passed, 237 s
+            note: each acq_port counts with the 18.38 mW of its own run
+    PASS  ir           2 of 2 items passed, 800 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       1 figures were written to runs/signoff.csv, not compared
+    figures: power_mw=186.91
+    SIGNOFF PARTIAL aladfar_acq_eco1 (not signed off): 3 passed; not applicable: record; not run: ...
+
+The drop items read 1.268% (8.88 mV at u_port0) on VDD and 1.3386% (9.37 mV
+at u_port2) on VSS, at most 2% each. S15's recorded power of 39.8 mW is
+replaced by Q24's 186.9 mW in ``runs/signoff.csv``; the other fourteen
+figures are S15's.

@@ -39,53 +39,52 @@ Each fault has a testbench run that fails on release 1.0.1 and passes on
 release 1.1 (`port_stop`, `filter_floor`; verification document, section 7).
 The ECO's design review (ten cases) is in `doc/design_review.rst`, section 3.
 
-The ECO's whole sign-off run S12 (`signoff run signoff/aladfar_acq_eco1.toml
---record`, project build, layout X8) passed the function checks (lock,
-design, bench, coverage, mutants, gate simulation, equivalence against the
-patched synthesis and the patched RTL), the [frozen] check, placement,
-grid, crossings, slack (60 of 60), electrical and corners, and failed:
+The ECO's first whole sign-off run with a verdict, S15 (`signoff run
+signoff/aladfar_acq_eco1.toml --record` on the ECO's layout X10, commit
+`86d8516`, 2 h 5 min), passed 28 checks: the function checks (lock, design,
+bench, coverage, mutants, gate simulation, equivalence against the patched
+synthesis and the patched RTL), the [frozen] check, placement, grid,
+crossings, lvs, drc, parasitics, slack (60 of 60), electrical, corners,
+clocks, the constraint audits, routing, power and ir. It failed two:
 
-- **lvs** and **drc**: 131 shorts and spacing faults on M2 to M6, between nets that the ECO rerouted and kept wires,
-  clock leaves among them. The router's incremental run reported no
-  violation, but its check of the whole block on the saved database found
-  1,725 (402 shorts); the released top has none. The stage now checks the
-  whole block after routing and routes the nets in violation again, in up
-  to four rounds (layout X10, not yet judged by a whole run).
-- **parasitics**: 262 loaded nets, clock leaves that took new flops among
-  them, have no or partial parasitics; the same faulty routing.
-- **power** and **ir** could not run: the new registers were named without
-  the escaped brackets of the released ones, so the sign-off's parasitics
-  did not meet its timer's names. The stage now escapes them (X9, equal to
-  X8 in every other respect), and power passes on X10 (Q23, run of
-  `--only` checks on X10).
+- **goals**: the ECO reroutes 4,443 nets against its goal of 3,283 (half
+  again the patch's estimate of 2,189). The stage's check rounds, which
+  removed the shorts that S12 found on layout X8, rip up and route again
+  the nets in violation around the new state-engine cells, where more nets
+  than tracks meet, and the router moves neighbouring wires as well. The
+  item stands in `signoff/pending`, so the release bars cannot pass until
+  a layout meets the goal.
+- **levels**: the partition's own run had not judged its GDS in this build,
+  which started empty on a new machine; `make signoff` runs the partition
+  first. For the same reason S15's power (39.8 mW) and drop counted the
+  partitions by their Liberty views only.
 
-On X10, lvs, parasitics, power, slack and frozen pass (Q23), and the whole
-run S13 passed every check that it ended, drc's rule items among them,
-before the machine was restarted during its timing audits (ir, routing,
-macros, goals and the record had not ended; no verdict). The flat timing
-(F8: setup +24.2 ps, hold +1.3 ps) and the scan shift, four-state run and
-reports (R8) pass on X10, and a clean clone rebuilt X10 with the same
-DEF, change log and netlist (L1). The partition is unchanged
-and byte for byte release 1.0.1's (S8 gave it SIGNOFF PASS). Its whole run
-in this build, S10, stopped with an error in its rtl check, whose synthesis
-was killed when the machine ran out of memory; every other check that S10
-finished passed, and the rtl check alone then passed (Q21). No `make
-signoff` from a clean checkout of release 1.1 has been run, and no run with
-the release bars, since a configuration's first whole run must record its
-figures.
+The partition's own run S16 (`signoff run signoff/acq_port.toml --release`,
+same build and commit, 56 minutes) then gave SIGNOFF PASS with the release
+bars, every figure as in S8. Q24 (`--only power,ir,levels --record` of the
+ECO's configuration) then passed levels, ir and power: the whole block
+draws 186.9 mW on the workload (release 1.0.1: 186.5 mW) with a drop of
+1.34% on the worse rail (1.34%), and Q24 renewed the power figure that S15
+had recorded without the partitions.
 
-Closed in this work: the ECO's patch, stage and configuration, the two
-faults with their tests, the design review of the change, and continuous
-integration in lanes. Open, besides the failures above:
+X10 was rebuilt with the same DEFs from two clean clones (L1, L4), and the
+own checks pass on it: scan shift, the four-state run, the clock and layout
+reports and flat timing (R8, F8, R9), and the hand-off views' checks (H5,
+`doc/reports/eco1/handoff_checks.rst`). No `make signoff` from a clean
+checkout of release 1.1 has been run, and no run of the ECO's
+configuration with the release bars.
 
-- two of the ECO's mutants survive (the bars are met; their proofs were
-  killed for memory in S12), and so do the earlier ones;
+Open, besides the goal above:
+
+- two of the ECO's mutants survive (the bars are met: 86.7% of 30 and 80%
+  of 20 in control logic; their proofs were stopped for memory), and so do
+  six earlier ones;
 - a port released from reset with its clock stopped may be found only from
   its overdue INIT, about 4,000 to 6,000 cycles after its grant block;
 - silent_late no longer reaches the increment conversion at prior scale 7,
   since R of 16 is raised to 737;
-- the bench's twelve runs take about 90 s in the sign-off on this machine,
-  over the 40 s it asks for, as release 1.0.1's do;
+- the bench's twelve runs took 41.2 s together in S15, over the 40 s that
+  the ECO asks for;
 - CI with the ECO's configuration passed from a clean clone in 57 minutes,
   over its 20-minute aim, because of the ECO's mutants (56.8 minutes, peak
   44 GB; section Building and testing).
@@ -100,9 +99,26 @@ ECO 1 changes the top's RTL only by its patch.
 
 ## Targets and measured results
 
-The table gives the signed-off release 1.0.1. Release 1.1's figures against
-it, and the ECO's figures against its goals, are in `doc/release_notes.rst`
-(section 3), since no whole run has yet judged release 1.1's layout X10.
+The main table gives the signed-off release 1.0.1. Release 1.1, not signed
+off, is measured on the ECO's layout X10 at commit `86d8516` (S15, Q24, F8
+and H5; the partition is release 1.0.1's, judged again in S16) as follows;
+the release notes (section 3) give the full before-and-after table and the
+ECO's goals.
+
+| Target | Specification or goal | Release 1.1 measured | Source |
+|---|---|---|---|
+| Clock | 1.0625 GHz (941.18 ps) | setup: top +36.5 ps, flat +24.2 ps; partition +10.9 ps | S15, F8, S16 |
+| Hold | no violation, 8 ps uncertainty | top +8.0 ps, flat +8.0 ps and +1.3 ps in scan shift; partition +7.5 ps | S15, F8, S16 |
+| Top own cells | 32,000 at most | 20,434 synthesized, 34,759 placed | S15 |
+| Static IR drop | 2.0% at the top | 1.34% on the worse rail | Q24 |
+| Power | (no limit) | 186.9 mW on the sustained workload | Q24 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 86.7% and 80% | S15 |
+| Coverage | 90% of lines and branches | 98.6% and 96.6% | S15 |
+| ECO goals | cells added 2,251, removed 897, moved 0, nets rerouted 3,283 at most | 2,029, 594, 0, **4,443 (missed)** | S15 |
+| Bench time | the twelve runs under 40 s | 41.2 s (missed) | S15 |
+| Hand-off views | LEF, GDS, Liberty, netlist, SPEF, SDC | LEF against GDS, Liberty (largest difference 13.5 ps at the top) and SDC read-back pass | H5 |
+
+The release 1.0.1 table follows.
 
 Figures come from the runs named in the last column, all on the layouts of
 P12 (partition) and T17 (top). S8 ran at `8fe4370`, and S9, R6, F6 and H3
