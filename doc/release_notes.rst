@@ -137,8 +137,10 @@ the time of continuous integration. Open without failing a check:
 * The 116 new flops are outside the scan chains (integration notes,
   section 5.2).
 * Continuous integration with the ECO's configuration passed from a clean
-  clone of ``b1c5b10`` in 57 minutes, over its 20-minute aim, because of
-  the ECO's mutants (56.8 minutes).
+  clone of ``b1c5b10`` in 57 minutes, and from clean clones of ``1ff7529``
+  on the present machine in 25 and 30 minutes (CI2, CI3), over its
+  20-minute aim, because of the ECO's mutants (56.8, 25.0 and 29.5
+  minutes).
 
 5 Not run, and estimates
 ========================

@@ -151,6 +151,8 @@ H5  both        86d8516  ``make handoff-checks`` on X10             PASS        
 R9  aladfar_acq 86d8516  ``make eco1-own`` on X10                   PASS               ``runs/index.rst``
 S16 acq_port    86d8516  ``signoff run ... --release``              SIGNOFF PASS       ``signoff_excerpts.rst``
 Q24 eco1        86d8516  ``--only power,ir,levels --record``        PASS (power)       ``signoff_excerpts.rst``
+CI2 both        1ff7529  ``.ci/run``, clean clone, empty HOME       PASS, 25 minutes   README
+CI3 both        1ff7529  ``.ci/run``, clean clone, empty HOME       PASS, 30 minutes   README
 === =========== ======== ========================================== ================== ==================================
 
 R1 reads the flow's routed databases of P7 and T10, F1 the sign-off

@@ -85,9 +85,10 @@ Open, besides the goal above:
   since R of 16 is raised to 737;
 - the bench's twelve runs took 41.2 s together in S15, over the 40 s that
   the ECO asks for;
-- CI with the ECO's configuration passed from a clean clone in 57 minutes,
-  over its 20-minute aim, because of the ECO's mutants (56.8 minutes, peak
-  44 GB; section Building and testing).
+- CI with the ECO's configuration passed from clean clones in 25 and 30
+  minutes on this machine (57 on the earlier one), over its 20-minute aim,
+  because of the ECO's mutants (25.0 and 29.5 minutes, peak 44 GB; section
+  Building and testing).
 
 What was not run and what is an estimate are listed in
 `doc/release_notes.rst`. The verdict lines are in
@@ -170,31 +171,36 @@ the ECO's patch to a copy (`make eco1-source`) and then runs five lanes side
 by side (recipes in `ci.mk`). The parts of a lane run one after another, a
 lane stops at its first failing part, and every tool keeps the thread count
 that `tools/` pins. The lanes are listed in the following table, with the
-minutes of a clean-clone run of `.ci/run` at commit `b1c5b10` with an empty
-HOME on an otherwise idle machine, which passed in 57 minutes.
+minutes of clean-clone runs of `.ci/run` with an empty HOME on an otherwise
+idle machine: at commit `b1c5b10` on the earlier machine, which passed in
+57 minutes, and CI2 and CI3 at commit `1ff7529` on the present one (15
+cores, 47 GB), which passed in 25 and 30 minutes.
 
-| Lane | Parts | Minutes |
-|---|---|---:|
-| function | `signoff run signoff/aladfar_acq_eco1.toml --only lock,design,bench,coverage`, then the four-state run of the ECO's RTL from an all-unknown start and its refusal (`eco1-xsim`) | 2.7 |
-| mutants | `signoff run signoff/aladfar_acq_eco1.toml --only mutants` (peak 44 GB) | 56.8 |
-| simulation | unit testbenches of the filter, the partition and the top; the rate-change run with its pulse check and refusal | 12.3 |
-| model | the filter model's schedule check and its refusal, and the covariance sweep of 1,200 bursts | 15.6 |
-| layout | the partition through global placement with its checks, abstract and equivalence of the placed netlist (`flow-port`); scan shift through the placed partition; the top's synthesis and floorplan with the north pin table; `signoff run --early` on the placed partition's DEF and on the top's synthesized netlist | 11.1 |
+| Lane | Parts | `b1c5b10` | CI2 | CI3 |
+|---|---|---:|---:|---:|
+| function | `signoff run signoff/aladfar_acq_eco1.toml --only lock,design,bench,coverage`, then the four-state run of the ECO's RTL from an all-unknown start and its refusal (`eco1-xsim`) | 2.7 | 1.3 | 1.1 |
+| mutants | `signoff run signoff/aladfar_acq_eco1.toml --only mutants` (peak 44 GB) | 56.8 | 25.0 | 29.5 |
+| simulation | unit testbenches of the filter, the partition and the top; the rate-change run with its pulse check and refusal | 12.3 | 5.0 | 4.6 |
+| model | the filter model's schedule check and its refusal, and the covariance sweep of 1,200 bursts | 15.6 | 6.4 | 5.8 |
+| layout | the partition through global placement with its checks, abstract and equivalence of the placed netlist (`flow-port`); scan shift through the placed partition; the top's synthesis and floorplan with the north pin table; `signoff run --early` on the placed partition's DEF and on the top's synthesized netlist | 11.1 | 5.2 | 4.6 |
 
-Without the mutants lane every lane ends within 16 minutes; a clean clone
+Without the mutants lane every lane ends within 16 minutes on the earlier
+machine and within 7 on the present one; a clean clone
 of commit `980153b`, running the release configuration in these lanes,
 passed in 18.4 minutes against 80 minutes for the former serial `make ci`.
-The mutants hold CI at 57 minutes, against its 20-minute aim: CI runs the
+The mutants hold CI at 25 to 30 minutes on the present machine (57 on the
+earlier one), against its 20-minute aim: CI runs the
 function checks of the configuration that ships, the ECO's, whose RTL and
 testbench are a patch that can change from landing to landing, so its
 mutants must run, and their fifty drawn mutants each repeat the twelve
-bench runs, which take about 90 s together. The release configuration's
+bench runs, which took about 90 s together on the earlier machine and
+41.2 s in S15. The release configuration's
 mutants do not run in CI: its RTL and testbench are locked, so they can give
 no other result than at the release, and they run in `make signoff-release`.
 A CI that runs the release configuration (`make ci
 CI_CONFIG=signoff/aladfar_acq.toml`) fails unless its lock check passed.
-One clean-clone run with the ECO's configuration has been timed, not
-three.
+Three clean-clone runs with the ECO's configuration have been timed, the
+first on another machine.
 
 `make nightly` runs what CI leaves out: the top through placement and first
 global route (`flow-top`), the north pin table on the top's placed database
