@@ -59,6 +59,12 @@ X7    aladfar_acq  44696aa   ECO routed   +36.3     0            +8.0           
 X8    aladfar_acq  3d9b9d2   ECO routed   +13.2     0            +4.6             0 (1,725)   4,883
 X9    aladfar_acq  3d9b9d2+  ECO routed   +13.2     0            +4.6             0 (1,725)   4,883
 X10   aladfar_acq  93577b2   ECO routed   +16.6     0            +7.8             0 (0)
+X11a  aladfar_acq  114c322+  ECO routed   +32.9     0            +8.5             0 (0)
+X11b  aladfar_acq  114c322+  ECO routed   +17.8     0            +6.8             0 (0)
+X11c  aladfar_acq  114c322+  ECO routed   +23.7     0            +9.4             0 (0)
+X11d  aladfar_acq  114c322+  ECO routed   +36.3     0            +8.8             0 (0)
+X11e  aladfar_acq  114c322+  ECO routed   +10.7     0            +9.2             0 (0)
+X11   aladfar_acq  114c322+  ECO routed   +9.7      0            +9.9             0 (0)
 ===== ============ ========= ============ ========= ============ ======= ======== =========== ==========
 
 X1 to X9 are the ECO's stage on the routed top of T17 (record
@@ -70,7 +76,11 @@ the saved database found 1,725 (in brackets). X9 is X8 with the new
 registers' names escaped (``+``: working tree). X10 adds the check of the
 whole block after the route, whose first round found the 1,725 and whose
 second found none. The area of X8 is the
-placed cell area of ``make cell-classes`` on it.
+placed cell area of ``make cell-classes`` on it. X11a to X11e are the
+trials of record ``X11_eco1_spread.rst`` on the working tree after
+``114c322``, and X11 (trial X11f) is the layout that the next commit
+builds. Each routed clean, with no violation in the check of the whole
+block.
 
 T11 to T13 are recorded in ``T11_T13_top_grid_and_cells.rst``. The commit
 marked * holds the run's grid and constraints, but T11 ran without the
@@ -153,6 +163,7 @@ S16 acq_port    86d8516  ``signoff run ... --release``              SIGNOFF PASS
 Q24 eco1        86d8516  ``--only power,ir,levels --record``        PASS (power)       ``signoff_excerpts.rst``
 CI2 both        1ff7529  ``.ci/run``, clean clone, empty HOME       PASS, 25 minutes   README
 CI3 both        1ff7529  ``.ci/run``, clean clone, empty HOME       PASS, 30 minutes   README
+Q25 eco1        114c322+ ``--only frozen,goals,equiv,rtl,...`` X11  PASS, goals met    ``X11_eco1_spread.rst``
 === =========== ======== ========================================== ================== ==================================
 
 R1 reads the flow's routed databases of P7 and T10, F1 the sign-off
@@ -235,4 +246,6 @@ its clock and layout reports equal those of R8 line for line.
 - ``H1_H2_top_view_extraction.rst``: the top's Liberty views on the sign-off's extraction.
 - ``X1_X8_eco1.rst``: ECO 1 on the routed top, from the first patch to an
   equivalent netlist.
+- ``X11_eco1_spread.rst``: ECO 1's new cells spread and fewer of its nets
+  rerouted.
 - ``signoff_excerpts.rst``: verdict lines of the sign-off runs.

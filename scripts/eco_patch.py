@@ -697,7 +697,7 @@ def main():
             return net_names[net]
         if net in splices:
             name, pin = new.driver[net]
-            return copy_cell(name, pin, net, reuse=False)
+            return copy_cell(name, pin, net)
         if net in ("1'b0", "1'b1"):
             return net
         if net in new.inputs:
@@ -784,6 +784,9 @@ def main():
             patch["connections"].append({"instance": new_name, "pin": in_pin, "net": source})
         return outputs[pin]
 
+    # A splice's own cone reuses old nets by the same rule as every other
+    # cone, so an old net that reaches a splice's root never feeds that
+    # splice, and no loop closes through the root.
     for kind, key, new_target, old_target in changed:
         if kind == "splice":
             net = new_target
@@ -793,13 +796,13 @@ def main():
                 name, pin, root, inverted = roots[0]
                 own = f"{args.prefix}{root}_own"
                 net_names[net_splices[net]] = copy_inverter(own) if inverted else own
-                source = copy_cell(driver_name, driver_pin, net, reuse=False)
+                source = copy_cell(driver_name, driver_pin, net)
                 for index, (name, pin, root, inverted) in enumerate(roots):
                     patch["splices"].append({"register": name, "pin": pin, "root": root,
                                              "own": own if index == 0 else f"{args.prefix}{root}_dead",
                                              "source": source, "invert": inverted})
                 continue
-            source = copy_cell(driver_name, driver_pin, net, reuse=False)
+            source = copy_cell(driver_name, driver_pin, net)
             old_pin, root, inverted = splice_roots[key]
             patch["splices"].append({"register": old_registers[key], "pin": old_pin, "root": root,
                                      "own": f"{args.prefix}{key}_own", "source": source,

@@ -432,8 +432,6 @@ except = [
   "_24062_",
   "_24063_",
   "_24065_",
-  "_24067_",
-  "_24069_",
   "_28576_",
   "_28577_",
   "_28578_",
@@ -458,8 +456,6 @@ except = [
   "_29128_",
   "_29122_",
   "_24061_",
-  "_24066_",
-  "_24068_",
   "_28598_",
   "_28589_",
   "_28594_",
@@ -736,10 +732,13 @@ reason = "bits 17:16 of every status report are zero (interface specification, s
 # ----------------------------------------------------------------------------
 # Targets of the ECO, from the patch's estimate before the layout step
 # ----------------------------------------------------------------------------
-# The patch's estimate (build/eco1/patch.rpt, before the layout step) is
-# 1,501 cells added, 598 removed and 2,189 nets touched. Each bound is half
-# again the estimate, for the buffers that the stage's repair adds to the
-# new cones. Old cells are held in place and out of the repair.
+# The bounds were set from the patch's estimate before the first layout
+# step: 1,501 cells added, 598 removed and 2,189 nets touched. Each bound
+# is half again the estimate, for the buffers that the stage's repair adds
+# to the new cones. Old cells are held in place and out of the repair. The
+# patch now reuses old logic inside the splices' cones too, and estimates
+# 1,244 cells added, 598 removed and 1,847 nets (build/eco1/patch.rpt); the
+# bounds stay as set.
 [[goal]]
 figure = "cells_added"
 max    = 2251

@@ -235,3 +235,15 @@ export GDS_ALLOW_EMPTY    = fakeram.*
 PARTITION_GDS             = $(wildcard $(PARTITION_BUILD)/6_final.gds)
 KLAYOUT_TECH_FILE         = $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_LAYER_MAP             =
+
+# ----------------------------------------------------------------------------
+# ECO 1
+# ----------------------------------------------------------------------------
+# New cells keep a free site on each side and are spread to a density of
+# 0.6 before legalising, because packed beside the state engine they left
+# more nets than tracks. The first setup repair only sizes, swaps and
+# rebuilds cones, so that buffers, each a new net, go only where these fall
+# short.
+export ECO_PADDING          = 1
+export ECO_DENSITY          = 0.6
+export ECO_SETUP_FIRST_ARGS = -skip_buffering -skip_gate_cloning

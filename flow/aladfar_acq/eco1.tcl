@@ -366,6 +366,17 @@ foreach inst [$block getInsts] {
     dict set held_names [$inst getName] 1
   }
 }
+# Mean places pull each new cone onto one point, where the legaliser packs
+# it into the nearest free sites and leaves more nets than tracks. The new
+# cells get free sites beside them and are spread, the old ones locked.
+set pad [setting ECO_PADDING 0]
+if {$pad > 0} {
+  set_placement_padding -instances [dict keys $new_cells] -left $pad -right $pad
+}
+set density [setting ECO_DENSITY 0]
+if {$density > 0} {
+  global_placement -incremental -skip_io -density $density
+}
 detailed_placement
 
 # The new cones come from synthesis unsized and unbuffered. Only new cells
@@ -377,6 +388,11 @@ foreach inst $held {
 }
 eval [setting TOP_REPAIR_SCOPE_CMD]
 repair_design
+# Every buffer is one more net to route, so sizing goes first.
+set first [setting ECO_SETUP_FIRST_ARGS none]
+if {$first ne "none"} {
+  repair_timing -setup {*}$first
+}
 repair_timing -setup
 detailed_placement
 estimate_parasitics -global_routing

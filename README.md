@@ -12,8 +12,8 @@ port partition `acq_port`, placed eight times.
 
 ![Placed cells of the routed top and its partitions](doc/images/aladfar_acq_layout.png)
 
-The picture shows the placed cells of the routed top after ECO 1 (run X8,
-whose placement X10 keeps; the ECO's cells are drawn as spine logic) with the
+The picture shows the placed cells of the routed top after ECO 1 (layout
+X11; the ECO's cells are drawn as spine logic) with the
 cells of the routed partition (run P12) drawn into each of its eight
 instances: partition logic in green, the top's spine logic in blue, port
 buffers in red (the band above the partitions and the partitions' own at
