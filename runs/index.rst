@@ -164,6 +164,7 @@ Q24 eco1        86d8516  ``--only power,ir,levels --record``        PASS (power)
 CI2 both        1ff7529  ``.ci/run``, clean clone, empty HOME       PASS, 25 minutes   README
 CI3 both        1ff7529  ``.ci/run``, clean clone, empty HOME       PASS, 30 minutes   README
 Q25 eco1        114c322+ ``--only frozen,goals,equiv,rtl,...`` X11  PASS, goals met    ``X11_eco1_spread.rst``
+Q26 eco1        e4bca54  ``--only placement,...,drc,lvs --record``  PASS, all six      ``signoff_excerpts.rst``
 === =========== ======== ========================================== ================== ==================================
 
 R1 reads the flow's routed databases of P7 and T10, F1 the sign-off

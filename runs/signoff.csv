@@ -31,16 +31,16 @@ aladfar_acq,timed_endpoints,55786
 aladfar_acq,wire_length_um,685301
 aladfar_acq_eco1,bench_acq_period,800
 aladfar_acq_eco1,bench_seed_latency,752
-aladfar_acq_eco1,cell_area_um2,4882.62
+aladfar_acq_eco1,cell_area_um2,4835.7
 aladfar_acq_eco1,core_area_um2,144446
 aladfar_acq_eco1,die_area_um2,147420
 aladfar_acq_eco1,excepted_endpoints,104
 aladfar_acq_eco1,exceptions,16
-aladfar_acq_eco1,hold_slack_ns,0.007957
+aladfar_acq_eco1,hold_slack_ns,0.009826
 aladfar_acq_eco1,max_delays_ns,2.82353
 aladfar_acq_eco1,period_ns,0.94118
-aladfar_acq_eco1,power_mw,186.906
-aladfar_acq_eco1,setup_slack_ns,0.036498
+aladfar_acq_eco1,power_mw,186.769
+aladfar_acq_eco1,setup_slack_ns,0.026657
 aladfar_acq_eco1,synth_cells,20434
 aladfar_acq_eco1,timed_endpoints,56134
-aladfar_acq_eco1,wire_length_um,709178
+aladfar_acq_eco1,wire_length_um,693829

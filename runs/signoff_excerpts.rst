@@ -554,3 +554,39 @@ The drop items read 1.268% (8.88 mV at u_port0) on VDD and 1.3386% (9.37 mV
 at u_port2) on VSS, at most 2% each. S15's recorded power of 39.8 mW is
 replaced by Q24's 186.9 mW in ``runs/signoff.csv``; the other fourteen
 figures are S15's.
+
+Q25, ``signoff run signoff/aladfar_acq_eco1.toml --only
+frozen,goals,equiv,rtl,structure,size -v --out build/signoff/q25_eco1`` on
+layout X11 in the project's build (working tree after 114c322, committed
+as e4bca54)::
+
+    PASS  size, structure, equiv (6 of 6), frozen (10 of 10), rtl (7 of 7)
+    ERROR goals        5 of 8 items passed, 0 s
+            pass cells_added: 1516 (at most 2251)
+            pass cells_removed: 590 (at most 897)
+            pass cells_moved: 0 (at most 0)
+            pass cells_resized: 0 (at most 0)
+            pass nets_rerouted: 3081 (at most 3283)
+    SIGNOFF FAIL aladfar_acq_eco1 (not signed off): 5 passed; failed: goals; ...
+
+The three goals in error are the bench's period and seed latency and the
+die area, which the checks left out by ``--only`` measure.
+
+Q26, ``signoff run signoff/aladfar_acq_eco1.toml --only
+placement,routing,slack,power,drc,lvs --record -v --out
+build/signoff/q26_eco1`` on X11 at commit e4bca54, with S16's partition
+run in the build; 25 minutes::
+
+    PASS  placement    4 of 4 items passed, 71 s
+    PASS  lvs          7 of 7 items passed, 662 s
+    PASS  slack        60 of 60 items passed, 918 s
+    PASS  power        20 of 20 items passed, 993 s
+    PASS  routing      6 of 6 items passed, 1421 s
+    PASS  drc          3 of 3 items passed, 1486 s
+    N/A   record       8 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PARTIAL aladfar_acq_eco1 (not signed off): 6 passed; not applicable: record; ...
+
+Setup is +26.7 ps at SS (``scan_port[2]`` to ``rec_hi[26]``, a path of the
+ECO's overdue sample) and hold +9.8 ps at FF; the whole block draws
+186.8 mW; 34,250 cells are placed (4,835.7 um2) and the wires are
+693,829 um long. Q26 renewed these figures in ``runs/signoff.csv``.
