@@ -435,7 +435,10 @@ records are written again in the copy. With ``--r-floor 0`` the generator
 writes the ten released records byte for byte. With R of 737 the saved
 variances of ``silent_late`` stay at prior scale 4 to 6 after its three
 rounds of repeats, so the increment conversion at prior scale 7 is no longer
-reached there.
+reached there. The three rounds therefore come 200 time units apart in one
+block, and the increments of exponent 1 and mantissa 15 follow one step
+later (gap 1). The release's wait of 1,600 units between the rounds only
+served prior scale 7, and it is kept with ``--r-floor 0``.
 
 The testbench gains port events, which stop and restart both line clocks
 of a port or assert and release its ``pN_rst_n`` at a planned time, and a
@@ -469,14 +472,16 @@ The two new runs are listed in the following table.
 =============== ===========================================================================
 Run             Traffic and cases
 =============== ===========================================================================
-port_stop       The other ports at the shortest grant while port clocks stop. Ports 3
-                (idle) and 5 (an INIT waiting for its credit) stop with INITs
+port_stop       The other ports at the shortest grant while port clocks stop. Ports 3,
+                1 and 2 (idle) and 5 (an INIT waiting for its credit) stop with INITs
                 unanswered; a SET_TIME moves the time count into the next block, the
-                six live ports end their armed INITs with NO_BURST within 200 cycles,
-                and ports 3 and 5 report DROP_RESET inside the overdue window. Port 2
-                stops between dispatch and the INIT's first beat and is reset before
-                the stop is found. Port 4 stops 300 cycles into a burst and is found
-                after its block ends, with no SET_TIME. Port 1 stops after a SET_FILTER
+                four live ports end their armed INITs with NO_BURST within 200 cycles,
+                and ports 3, 1, 2 and 5 report DROP_RESET inside the overdue window.
+                Port 2 then stops between dispatch and the INIT's first beat and is
+                reset before the stop is found. Port 4 stops 300 cycles into a burst
+                and ports 0, 6 and 7 stop idle with an INIT in flight. All four are
+                found after their block ends, with no SET_TIME, and report DROP_RESET
+                inside the overdue window. Port 1 stops after a SET_FILTER
                 and is found from its CFG; a second SET_FILTER comes while it is off.
                 Port 0 stops inside its own reset, and ports 7 and 6 stop together,
                 all released with their clocks stopped. Each port recovers by
@@ -490,12 +495,17 @@ filter_floor    SET_FILTER with R of 0, 64 and 736 (CLAMPED with that R, seeds f
                 CLAMPED, with 8 bursts that need the constants of R of 262,143.
 =============== ===========================================================================
 
-Both runs fail on release 1.0.1. ``port_stop`` first reports a DROP_FULL
-where a DROP_RESET is due on port 3, and then the other ports miss their
-seeds because the stopped port holds their dispatch. ``filter_floor``
-first sees a seed computed with R of 0. The runs' logs on release 1.0.1
-are quoted in the run record *X1 to X8: ECO 1 on the routed top*. The
-window checks of rules 3 and 4 were seen to fail on a plan with the window
+Each port keeps its own overdue count, so every port is found once from an
+overdue record in ``port_stop``, and a fault in the count of one port alone
+fails the run. Both runs fail on release 1.0.1. ``port_stop`` first reports
+a DROP_FULL where a DROP_RESET is due on port 3, and then the other ports
+miss their seeds because the stopped port holds their dispatch.
+``filter_floor`` first sees a seed computed with R of 0. ``make
+eco1-faults`` runs both with the testbench and records of release 1.1, on
+the released RTL, where each must fail, and on the patched RTL, where each
+must pass, and it is refused when the patched RTL stands in for the
+released one. Its first lines on release 1.0.1 are quoted in the run record
+*X11: ECO 1 with fewer nets rerouted*. The window checks of rules 3 and 4 were seen to fail on a plan with the window
 moved to 6,144 to 6,400 cycles and on one with its end at 4,200 cycles.
 
 7.3 Not covered
@@ -509,6 +519,13 @@ moved to 6,144 to 6,400 cycles and on one with its end at 4,200 cycles.
   accepts either (rule 4).
 * The window margins come from one seed; the measured reports came 4,470 to
   5,170 cycles after the trigger.
-* The twelve runs took 89 s in the sign-off's bench on the loaded machine
-  (load 6 to 9), over the 40 s that the sign-off asks for; the released
-  twelve take about the same there.
+* The reset term of the overdue sample (``due_live``) cannot be seen at
+  the pins. A port's overdue count is cleared in every cycle in which the
+  port is in reset or taken as stopped, and its records are marked dropped
+  in the first such cycle, so a sample taken in reset never reaches the
+  count. No run checks it.
+* The twelve runs took 30.7 s of processor time together in the
+  sign-off's bench (``rtl_simulation_s``), against 36.3 s before the
+  rounds of ``silent_late`` were moved into one block. The largest were
+  ``port_stop`` (4.5 s), ``reset_port`` (3.7 s), ``clear_sweep`` (3.6 s)
+  and ``lanes`` (3.2 s).

@@ -76,11 +76,19 @@ eco1-own:
 	status=0; \
 	$(MAKE) --no-print-directory scan-sim SCAN_TOP_DB=$(ECO1_BUILD)/6_final.odb SCAN_WORK=$(ECO1_DIR)/ownchecks/scan || status=1; \
 	$(MAKE) --no-print-directory eco1-xsim || status=1; \
+	$(MAKE) --no-print-directory eco1-faults || status=1; \
 	$(MAKE) --no-print-directory reports REPORT_TOP=$(ECO1_BUILD) REPORTS_DIR=$(ECO1_DIR)/reports \
 	  NETLIST_aladfar_acq="build/flow_top/synth/synth.v $(ECO1_DIR)/synth_named.v" || status=1; \
 	$(MAKE) --no-print-directory flat FLAT_DIR=$(ECO1_DIR)/flat FLAT_SIGNOFF_TOP=build/signoff/aladfar_acq_eco1 \
 	  FLAT_TOP_DB=$(ECO1_BUILD)/6_final.odb || status=1; \
 	exit $$status
+
+# The fault runs fail on release 1.0.1's RTL and pass on the ECO's; with the
+# ECO's RTL in the place of the released one the check must refuse.
+.PHONY: eco1-faults
+eco1-faults:
+	$(OWN) eco1_faults scripts/eco1_faults.sh $(SIM)
+	$(OWN) eco1_faults_refuses bash -c '! scripts/eco1_faults.sh --break $(SIM) > $(ECO1_DIR)/ownchecks/faults_refuse.log 2>&1'
 
 # the four-state run of the ECO's RTL, with its refusal
 .PHONY: eco1-xsim

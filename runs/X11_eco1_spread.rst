@@ -93,7 +93,49 @@ figures (bench period, seed latency, die area) that the checks left out by
 13 request-product bits to 64 random runs of 20,000 cycles, with no
 difference, as in S15.
 
-4 Not done
+4 Testbench
+===========
+
+The same commit changes the ECO's testbench and records, not its RTL.
+S15 left two of the ECO's mutants alive. Mutant 6 stops the overdue count
+at 2, and the sign-off mutates one compare cell of the eight ports' counts
+(its list names the line, not the port). Applied by hand to one port at a
+time, it failed the earlier bench in ports 3, 4, 5 and 6, which were found
+stopped through that count, and passed in ports 0, 1, 2 and 7, which were
+found otherwise or never. ``port_stop`` now stops ports 1 and
+2 idle beside port 3, and ports 0, 6 and 7 idle with an INIT in flight
+beside port 4's burst, so every port is found once from an overdue record.
+With the mutation applied by hand in every port, and in port 0 alone, the
+bench group now gives::
+
+  BENCH FAIL 11524.021 ns port_stop: desc 21 port 5 onu 101: no report within 6400 cycles from milestone 1
+  BENCH FAIL 28558.207 ns port_stop: desc 136 port 0 onu 114: no report within 6400 cycles from time 0x2cc800 (cycle 23915)
+
+Mutant 97 holds the reset term of the overdue sample (``due_live``) at 1.
+A port's overdue count is cleared in every cycle in which the port is in
+reset or taken as stopped, and its records are marked dropped in the first
+such cycle, so a sample taken in reset never reaches the count. A shadow
+register in a scratch copy of the RTL differed in none of the twelve runs.
+No run can see it at the pins, and no proof of that was run. It stays a
+listed survivor.
+
+``silent_late`` brought its three rounds of repeats 1,600 time units apart
+only for prior scale 7, which R of 737 no longer reaches; they now come
+200 units apart in one block. The twelve runs took 31.1 s of processor
+time together in the bench group on the working tree (36.3 s before).
+Coverage stayed at 98.6% of lines and 96.6% of branches.
+
+``make eco1-faults`` (part of ``make eco1-own``) builds the testbench and
+records of release 1.1 with the released RTL and with the patched one.
+Its first lines on release 1.0.1 are::
+
+  BENCH FAIL 3656.438 ns port_stop: desc 23 port 3: expected report code 5 port 3 onu 101 info 0x0000 (0x57940000), seen code 4 port 3 onu 105 info 0x0000 (0x47a40000)
+  BENCH FAIL 1210.425 ns filter_floor: desc 0 port 0 onu 50: expected seed 2b32e4028094fd80942b3d1c1a200578, seen 2bb2ec002010ffe0102bbd141e700b38
+
+Both runs print BENCH PASS on the patched RTL. With the patched RTL in the
+place of the released one, both pass there too and the check is refused.
+
+5 Not done
 ==========
 
 The trials were not judged by the drc, lvs or slack checks; X11 is judged
