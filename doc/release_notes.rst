@@ -33,32 +33,36 @@ to a copy under ``build/eco1``. The ECO's stage synthesizes the patched RTL,
 copies the changed cones into the released routed database beside their
 nets, repairs timing on the new cells only and routes incrementally, with
 the partitions, SRAMs, pins, clock tree and the M8 and M9 grid kept
-(run record *E1 to E8: ECO 1 on the routed top*). Its sign-off
+(run records *X1 to X8: ECO 1 on the routed top* and *X11: ECO 1 with
+fewer nets rerouted*). Its sign-off
 configuration ``signoff/aladfar_acq_eco1.toml`` has the same locked limits,
 a [frozen] table on the released DEF and goals on the ECO's figures.
 
-Release 1.1 is not signed off. Its first whole run with a verdict, S15
-(``signoff run signoff/aladfar_acq_eco1.toml --record`` on layout X10),
-passed 28 checks, among them the function checks, equivalence, [frozen],
-lvs, drc, parasitics, timing, power and ir, and failed two:
+Release 1.1 is commit ``26051c0`` (tag ``release-1.1``), and it is signed
+off at both levels. Its sign-off ran with ``make release`` from a clean
+clone of that commit, with the lock beside it and nothing else on the
+machine, in 2 h 59 min. The verdicts are given in the following table.
 
-* **goals**: the ECO reroutes 4,443 nets against its goal of 3,283, which
-  was set as half again the patch's estimate. The stage's check rounds rip
-  up and route again the nets that the router left in violation around the
-  new state-engine cells, where more nets than tracks meet, and the
-  estimate counted none of them. The item stands in ``signoff/pending``;
-  with it open the release bars cannot pass.
-* **levels**: the partition's own run had not yet judged its GDS in the
-  build, which had started empty on a new machine. For the same reason
-  S15's power (39.8 mW) and drop (0.92%) counted the partitions by their
-  Liberty views only. The partition's own run S16 then gave SIGNOFF PASS
-  with the release bars, and Q24 (``--only power,ir,levels --record``)
-  passed levels, ir and power with the partitions' own figures (section 3)
-  and renewed the recorded power.
+============ ====== ======================================== ==========================================
+Level        Run    Command                                  Verdict
+============ ====== ======================================== ==========================================
+both         L5     ``make layouts`` (9 minutes)             DEFs, change log and netlist equal to the
+                                                             project build's
+acq_port     S17    ``signoff run ... --release``            SIGNOFF PASS, 28 checks passed
+aladfar_acq  S18    ``signoff run ... --release`` on the     SIGNOFF PASS, 31 checks passed, the lock,
+(ECO 1)             ECO's configuration                      [frozen] and the ECO's goals among them
+own checks   R10    scan shift, unknowns, the fault runs on  every check passed
+                    both RTLs, clock and layout reports,
+                    flat timing
+hand-off     H6     ``make handoff-checks``                  LEF, GDS, Liberty and SDC pass at both
+                                                             levels
+============ ====== ======================================== ==========================================
 
-Earlier runs on X10 (S13, Q23) and the own checks (R8, F8, R9, H5) are in
-``runs/index.rst``; X10 was rebuilt with equal DEFs from two clean clones
-(L1, L4). Release 1.0.1 (section 6) remains the signed-off release.
+The layout of the top after ECO 1 is X11, which spreads the new cells
+before the incremental route, sizes them before it buffers them, and
+reuses old logic inside the splices' cones. The earlier layout X10, judged
+in S15, had rerouted 4,443 nets against the goal of 3,283; X11 reroutes
+3,081. Release 1.0.1 (section 6) stays signed off as the ECO's start.
 
 2 Tests of the two faults
 =========================
@@ -67,73 +71,81 @@ Each fault has a testbench run that fails on release 1.0.1 and passes on
 release 1.1 (verification document, section 7). ``port_stop`` stops port
 clocks at seven points while the other ports run at the shortest grant, and
 checks every other port's seeds and reports, ``s_axis_tready``, the stopped
-ports' reports and their recovery. ``filter_floor`` sends R of 0, 64, 736,
+ports' reports and their recovery. Every port is found stopped once from an
+overdue record. ``filter_floor`` sends R of 0, 64, 736,
 737 and 262,143 and two malformed SET_FILTERs. On release 1.0.1
 ``port_stop`` first sees a DROP_FULL where a DROP_RESET is due and then
 other ports missing their seeds, and ``filter_floor`` sees a seed computed
-with R of 0.
+with R of 0. ``make eco1-faults``, one of the own checks, runs both on the
+released RTL and on the ECO's.
 
 3 Results
 =========
 
 The main figures of release 1.1 are given against release 1.0.1's in the
 following table. Timing is at SS with 5% OCV and 3% setup uncertainty, hold
-at every corner; the figures of the stage are its own extraction.
+at every corner.
 
 =============================== ================== ==================================================
-Figure                          Release 1.0.1 (S9) Release 1.1 (S15 unless named)
+Figure                          Release 1.0.1 (S9) Release 1.1 (S18 unless named)
 =============================== ================== ==================================================
-setup slack, top                +36.5 ps           +36.5 ps, the same port input path (p4_rx_sym to
-                                                   the partition); flat +24.2 ps (F8)
-hold slack, top                 +9.6 ps            +8.0 ps (FF); flat +7.98 ps, and +1.26 ps in
-                                                   scan shift (F8)
-static drop, top                1.34%              1.34% on VSS, 1.27% on VDD (Q24)
-power on the workload           186.4 mW           186.9 mW (Q24)
+setup slack, top                +36.5 ps           +26.7 ps, from ``scan_port`` to ``rec_hi``, a path
+                                                   of the ECO's overdue sample; flat +24.2 ps (R10)
+hold slack, top                 +9.6 ps            +9.8 ps (FF); flat +8.5 ps, and +1.3 ps in
+                                                   scan shift (R10)
+static drop, top                1.34%              1.34% on VSS, 1.27% on VDD
+power on the workload           186.4 mW           186.8 mW
 synthesized cells, top          19,428             20,434
-placed cells, top               33,324             34,759 (1,324 of them the ECO's own)
+placed cells, top               33,324             34,250 (1,516 added by the ECO, 590 removed)
 flops, top                      5,905              6,021 (116 new, outside the scan chains)
-wire length, top                685,301 um         709,178 um
-mutants, top                    90% and 85%        86.7% of 30 and 80% of 20 in control logic
+wire length, top                685,301 um         693,829 um
+mutants, top                    90% and 85%        90% of 30 and 80% of 20 in control logic
 coverage, top                   98.4% and 96.0%    98.6% of lines and 96.6% of branches
+bench runs together             \-                 32.6 s
 =============================== ================== ==================================================
 
-The ECO's own figures against its goals, which were set from the patch's
-estimate (1,501 cells added, 598 removed, 2,189 nets touched) as half again
-that estimate, are given in the following table. X8's column is the
-stage's change log; S15's is the sign-off's comparison of X10 with the
-released DEF.
+The ECO's own figures against its goals are given in the following table.
+The goals were set as half again the estimate of the patch before the
+first whole run; the patch of X11 reuses more old logic and estimates
+fewer, and the goals stay as set. Both layouts' figures are the sign-off's
+comparison with the released DEF.
 
-=============== ========== =========== =========== ==========
-Figure          Goal       X8          X10 (S15)   Estimate
-=============== ========== =========== =========== ==========
-cells added     2,251      2,029       2,029       1,501
-cells removed   897        594         594         598
-cells moved     0          0           0           0
-cells resized   0          0           0           0
-nets rerouted   3,283      2,213       4,443       2,189
-=============== ========== =========== =========== ==========
+=============== ========== =========== =========== ============ ============
+Figure          Goal       X10 (S15)   X11 (S18)   Estimate,    Estimate,
+                                                   first patch  X11's patch
+=============== ========== =========== =========== ============ ============
+cells added     2,251      2,029       1,516       1,501        1,244
+cells removed   897        594         590         598          598
+cells moved     0          0           0           0            0
+cells resized   0          0           0           0            0
+nets rerouted   3,283      4,443       3,081       2,189        1,847
+=============== ========== =========== =========== ============ ============
 
-The stage's check rounds, added in X10 to remove the shorts that X8's
-incremental route left, account for the rise from X8 to X10; X10 misses
-the goal on nets rerouted.
+The estimate counts the nets that the patch connects, but not those that
+go with the removed cells or whose wires the router moves. Read from the
+DEFs of X11's frozen check, these were 648 and 236 of the 3,081 (run
+record *X11: ECO 1 with fewer nets rerouted*).
 
 4 Open items
 ============
 
-The items of ``signoff/pending`` are the ECO's nets rerouted (goals) and
-the time of continuous integration. Open without failing a check:
+The items of ``signoff/pending`` are the surviving mutants and the time of
+continuous integration. Open without failing a check:
 
-* Two of the ECO's mutants survive the testbench (a constant of the
-  overdue tick count and the reset term of the overdue sample), and the
-  proofs of the survivors were stopped for memory in S12, S13 and S15. The
-  bars are met.
+* Seven mutants survive the ECO's testbench, with the bars met (90% of 30,
+  80% of 20 in control logic). One is in the ECO's logic: the reset term
+  of the overdue sample held at 1. A port in reset has its overdue count
+  cleared in every cycle, and its records are marked dropped in the first
+  such cycle, so no run can see that term at the pins; this rests on
+  reasoning and a simulation with a shadow register, not on a proof. Six
+  are earlier ones, in the partition's adder, multiplier and capture logic,
+  an SRAM address register, a clock-gate enable and a response register.
+  The sign-off's proofs of the survivors were stopped for memory.
 * A port released from reset with its clock stopped may be found only from
   its overdue INIT, 4,096 to 6,144 cycles after its grant block, since the
   port side of its request mailbox is not cleared without a clock.
 * ``silent_late`` no longer reaches the increment conversion at prior scale
   7, since its R of 16 is raised to 737.
-* The twelve bench runs took 41.2 s together in S15, over the 40 s that the
-  ECO asks for; they took about 90 s on the machine of S12.
 * The 116 new flops are outside the scan chains (integration notes,
   section 5.2).
 * Continuous integration with the ECO's configuration passed from a clean
@@ -148,22 +160,14 @@ the time of continuous integration. Open without failing a check:
 Besides what section 6.5 lists for release 1.0.1, which holds for release
 1.1 too:
 
-* No ``make signoff`` from a clean checkout of release 1.1 has been run, and
-  no run of the ECO's configuration with the release bars: a
-  configuration's first whole run must record its figures, which S15 did,
-  and a whole run of the top takes about two hours on this machine.
-* The partition's whole run S10 stopped with an error in its rtl check,
-  whose synthesis was killed when the machine ran out of memory; S16, alone
-  on the machine, then gave SIGNOFF PASS with the release bars, with every
-  figure as in S8.
-* The flat timing on the ECO's layout X9 (F7) stopped in its own
-  extraction, on the shorts that X10 removes; on X10 it passes (F8, setup
-  +24.2 ps at SS, hold +8.0 ps at FF in the functional modes and +1.3 ps in
-  scan shift, ``doc/reports/eco1``).
-* The hand-off checks of the ECO's top (H4) were stopped with the machine
-  before they ended; H5 ran them again and they pass
-  (``doc/reports/eco1/handoff_checks.rst``), with the flow's extraction of
-  the partition, since no partition run was in the build yet.
+* The survivors' proofs of equivalence did not finish in S18. On the
+  47 GB machine the processes that the sign-off starts were given a higher
+  score for the kernel's out-of-memory stop than the sign-off's own
+  process, so that a shortage stops one proof and not the whole run, and
+  the check's notes give the proofs as stopped.
+* The fault runs on release 1.0.1 use the testbench and records of release
+  1.1 with the released RTL (``make eco1-faults``), since the released
+  testbench does not hold them.
 
 6 Release 1.0.1
 ===============

@@ -524,8 +524,6 @@ moved to 6,144 to 6,400 cycles and on one with its end at 4,200 cycles.
   port is in reset or taken as stopped, and its records are marked dropped
   in the first such cycle, so a sample taken in reset never reaches the
   count. No run checks it.
-* The twelve runs took 30.7 s of processor time together in the
-  sign-off's bench (``rtl_simulation_s``), against 36.3 s before the
-  rounds of ``silent_late`` were moved into one block. The largest were
-  ``port_stop`` (4.5 s), ``reset_port`` (3.7 s), ``clear_sweep`` (3.6 s)
-  and ``lanes`` (3.2 s).
+* The twelve runs took 32.6 s together in the sign-off's bench of
+  release 1.1 (``rtl_simulation_s``, S18), and 41.2 s in S15, before the
+  rounds of ``silent_late`` were moved into one block.

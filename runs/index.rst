@@ -165,6 +165,11 @@ CI2 both        1ff7529  ``.ci/run``, clean clone, empty HOME       PASS, 25 min
 CI3 both        1ff7529  ``.ci/run``, clean clone, empty HOME       PASS, 30 minutes   README
 Q25 eco1        114c322+ ``--only frozen,goals,equiv,rtl,...`` X11  PASS, goals met    ``X11_eco1_spread.rst``
 Q26 eco1        e4bca54  ``--only placement,...,drc,lvs --record``  PASS, all six      ``signoff_excerpts.rst``
+L5  both        26051c0  ``make layouts`` in the release clone      equal to X11       ``runs/index.rst``
+S17 acq_port    26051c0  ``make release``: partition's run          SIGNOFF PASS       ``signoff_excerpts.rst``
+S18 eco1        26051c0  ``make release``: ECO's top run            SIGNOFF PASS       ``signoff_excerpts.rst``
+R10 aladfar_acq 26051c0  ``make release``: ``eco1-own``             PASS               ``doc/reports/eco1``
+H6  both        26051c0  ``make release``: ``handoff-checks``       PASS               ``doc/reports/eco1``
 === =========== ======== ========================================== ================== ==================================
 
 R1 reads the flow's routed databases of P7 and T10, F1 the sign-off
@@ -223,6 +228,13 @@ four-state run, the reports and flat timing on X10; with no partition run
 in the build its flat timing read the flow's extraction of both levels
 (setup +17.4 ps at SS, hold +7.8 ps at FF and +2.9 ps in scan shift), and
 its clock and layout reports equal those of R8 line for line.
+
+L5 to H6 are release 1.1's ``make release`` in a clean clone of
+26051c0, with the lock beside it and nothing else running, 2 h 59 min in
+all. L5 gave the same DEFs of the partition, the released top and the
+ECO's layout, the same change log and the same synthesized netlist as the
+project's build, where X11 was made. S17 and S18 ran with the release bars,
+one after the other, and R10 and H6 followed.
 
 2 Records
 =========

@@ -590,3 +590,44 @@ Setup is +26.7 ps at SS (``scan_port[2]`` to ``rec_hi[26]``, a path of the
 ECO's overdue sample) and hold +9.8 ps at FF; the whole block draws
 186.8 mW; 34,250 cells are placed (4,835.7 um2) and the wires are
 693,829 um long. Q26 renewed these figures in ``runs/signoff.csv``.
+
+Release 1.1: ``make release`` in a clean clone of commit 26051c0, with the
+lock beside it and nothing else running, from 08:00 to 10:59 (L5 9
+minutes, S17 49 minutes, S18 1 h 54 min, R10 and H6 6 minutes).
+
+S17, ``signoff run signoff/acq_port.toml --release``::
+
+    PASS  lock, placement, size, structure, grid, crossings, design, lvs,
+          equiv, parasitics, electrical, slack, corners, coverage, bench,
+          rtl, drc, routing, gatesim, power, ir, mutants, constrained,
+          clocks, exceptions, sdc, goals, record (17 of 17)
+    figures: bench_acq_period=800 bench_seed_latency=752 synth_cells=38206 die_area_um2=10229
+             core_area_um2=10048 cell_area_um2=6856.6 wire_length_um=3.3097e+05 power_mw=18.383
+             period_ns=0.94118 setup_slack_ns=0.010923 hold_slack_ns=0.007499 timed_endpoints=38781
+             exceptions=34 excepted_endpoints=2888 max_delays_ns=0.94118
+    SIGNOFF PASS acq_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+S18, ``signoff run signoff/aladfar_acq_eco1.toml --release`` after S17::
+
+    PASS  lock (1 of 1), size, structure, equiv (6 of 6), bench (32 of 32),
+          crossings, design, coverage, gatesim (24 of 24), frozen (10 of 10),
+          rtl (7 of 7), power, placement, lvs, grid, mutants, parasitics,
+          electrical, corners, slack (60 of 60), drc, ir, macros, exceptions,
+          clocks, constrained, sdc (46 of 46), routing, levels, goals (8 of 8),
+          record (17 of 17)
+            pass all: 90 % (at least 85), 27 of 30 caught
+            pass control: 80 % (at least 70), 16 of 20 caught
+            pass nets_rerouted: 3081 (at most 3283)
+            pass drop/VSS: 1.3384 % (at most 2), 9.37 mV at u_port2
+    figures: bench_acq_period=800 bench_seed_latency=752 synth_cells=20434 die_area_um2=1.4742e+05
+             core_area_um2=1.4445e+05 cell_area_um2=4835.7 wire_length_um=6.9383e+05 power_mw=186.77
+             period_ns=0.94118 setup_slack_ns=0.026657 hold_slack_ns=0.009826 timed_endpoints=56134
+             exceptions=16 excepted_endpoints=104 max_delays_ns=2.8235
+    SIGNOFF PASS aladfar_acq_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The bench's twelve runs took 32.6 s together (``rtl_simulation_s``). The
+mutants check notes that the survivors' proofs were stopped for memory
+(yosys exited with -9), and names the seven survivors. R10 (``make
+eco1-own``) printed CHECK PASS for every own check and its refusal,
+``eco1_faults`` and ``eco1_faults_refuses`` among them, and H6 (``make
+handoff-checks``) 17 rows with none failed and none not run.

@@ -22,12 +22,21 @@ SRAMs in olive at the ends. Fill and taps are left out.
 
 ## Status
 
-**Release 1.1 (ECO 1) is not signed off.** Release 1.0.1 (commit `0508138`,
-tag `release-1.0.1`) remains the signed-off release (S8 and S9 gave SIGNOFF
-PASS at both levels with the release bars). Release 1.1 is release 1.0.1
-with ECO 1, a functional change of the top brought into its routed top by a
-scripted stage (`eco/`, `flow/aladfar_acq/eco1.tcl`, run record
-`runs/X1_X8_eco1.rst`). It fixes the two faults that release 1.0.1 listed:
+**Release 1.1 (ECO 1) is signed off** at commit `26051c0` (tag
+`release-1.1`). One `make release` from a clean clone of that commit, with
+the lock beside it and nothing else running, gave SIGNOFF PASS with the
+release bars for the partition (S17) and for the top after ECO 1 (S18);
+every own check passed (R10) and so did the hand-off checks (H6). It took
+2 h 59 min: 9 minutes of layouts, 49 for the partition's run, 1 h 54 min
+for the top's and 6 for the own and hand-off checks. Release 1.0.1 (commit
+`0508138`, tag `release-1.0.1`) stays signed off as the ECO's start, and
+`make signoff-release` still runs its top.
+
+Release 1.1 is release 1.0.1 with ECO 1, a functional change of the top
+brought into its routed top by a scripted stage (`eco/`,
+`flow/aladfar_acq/eco1.tcl`, run records `runs/X1_X8_eco1.rst` and
+`runs/X11_eco1_spread.rst`). The partition is unchanged. It fixes the two
+faults that release 1.0.1 listed:
 
 - a port whose clock stops no longer holds the other ports or the MAC
   interface; the top takes it as stopped and treats it as a port held in
@@ -36,59 +45,29 @@ scripted stage (`eco/`, `flow/aladfar_acq/eco1.tcl`, run record
   (CLAMPED, code 9).
 
 Each fault has a testbench run that fails on release 1.0.1 and passes on
-release 1.1 (`port_stop`, `filter_floor`; verification document, section 7).
-The ECO's design review (ten cases) is in `doc/design_review.rst`, section 3.
+release 1.1 (`port_stop`, `filter_floor`; verification document, section
+7); `make eco1-faults`, part of the own checks, shows both. The ECO's
+design review (ten cases) is in `doc/design_review.rst`, section 3.
 
-The ECO's first whole sign-off run with a verdict, S15 (`signoff run
-signoff/aladfar_acq_eco1.toml --record` on the ECO's layout X10, commit
-`86d8516`, 2 h 5 min), passed 28 checks: the function checks (lock, design,
-bench, coverage, mutants, gate simulation, equivalence against the patched
-synthesis and the patched RTL), the [frozen] check, placement, grid,
-crossings, lvs, drc, parasitics, slack (60 of 60), electrical, corners,
-clocks, the constraint audits, routing, power and ir. It failed two:
+The ECO's layout X11 spreads the new cells before the incremental route
+and repairs them mostly by sizing, and its patch reuses old logic inside
+the splices' cones. It reroutes 3,081 nets against the goal of 3,283 (the
+earlier layout X10 rerouted 4,443), adds 1,516 cells and removes 590, and
+moves or resizes none of the kept cells.
 
-- **goals**: the ECO reroutes 4,443 nets against its goal of 3,283 (half
-  again the patch's estimate of 2,189). The stage's check rounds, which
-  removed the shorts that S12 found on layout X8, rip up and route again
-  the nets in violation around the new state-engine cells, where more nets
-  than tracks meet, and the router moves neighbouring wires as well. The
-  item stands in `signoff/pending`, so the release bars cannot pass until
-  a layout meets the goal.
-- **levels**: the partition's own run had not judged its GDS in this build,
-  which started empty on a new machine; `make signoff` runs the partition
-  first. For the same reason S15's power (39.8 mW) and drop counted the
-  partitions by their Liberty views only.
+Open, with every bar met:
 
-The partition's own run S16 (`signoff run signoff/acq_port.toml --release`,
-same build and commit, 56 minutes) then gave SIGNOFF PASS with the release
-bars, every figure as in S8. Q24 (`--only power,ir,levels --record` of the
-ECO's configuration) then passed levels, ir and power: the whole block
-draws 186.9 mW on the workload (release 1.0.1: 186.5 mW) with a drop of
-1.34% on the worse rail (1.34%), and Q24 renewed the power figure that S15
-had recorded without the partitions.
-
-X10 was rebuilt with the same DEFs from two clean clones (L1, L4), and the
-own checks pass on it: scan shift, the four-state run, the clock and layout
-reports and flat timing (R8, F8, R9), and the hand-off views' checks (H5,
-`doc/reports/eco1/handoff_checks.rst`). No `make signoff` from a clean
-checkout of release 1.1 has been run, and no run of the ECO's
-configuration with the release bars.
-
-Open, besides the goal above:
-
-- two of the ECO's mutants survive (the bars are met: 86.7% of 30 and 80%
-  of 20 in control logic; their proofs were stopped for memory), and so do
-  six earlier ones;
+- seven mutants survive the ECO's testbench (90% of 30 and 80% of 20 in
+  control logic), one of them in the ECO's logic: the reset term of the overdue sample, which no run can see
+  at the pins, since a port in reset has its overdue count cleared in
+  every cycle; their proofs were stopped for memory;
 - a port released from reset with its clock stopped may be found only from
   its overdue INIT, about 4,000 to 6,000 cycles after its grant block;
 - silent_late no longer reaches the increment conversion at prior scale 7,
   since R of 16 is raised to 737;
-- the bench's twelve runs took 41.2 s together in S15, over the 40 s that
-  the ECO asks for;
 - CI with the ECO's configuration passed from clean clones in 25 and 30
   minutes on this machine (57 on the earlier one), over its 20-minute aim,
-  because of the ECO's mutants (25.0 and 29.5 minutes, peak 44 GB; section
-  Building and testing).
+  because of the ECO's mutants (section Building and testing).
 
 What was not run and what is an estimate are listed in
 `doc/release_notes.rst`. The verdict lines are in
@@ -100,24 +79,25 @@ ECO 1 changes the top's RTL only by its patch.
 
 ## Targets and measured results
 
-The main table gives the signed-off release 1.0.1. Release 1.1, not signed
-off, is measured on the ECO's layout X10 at commit `86d8516` (S15, Q24, F8
-and H5; the partition is release 1.0.1's, judged again in S16) as follows;
-the release notes (section 3) give the full before-and-after table and the
-ECO's goals.
+Release 1.1 is measured at commit `26051c0` in the clean clone of its
+`make release` (S17 and S18, the own checks R10 with flat timing, and the
+hand-off checks H6), on the partition's layout P12 and the ECO's layout
+X11. The release notes (section 3) give the full before-and-after table
+against release 1.0.1, whose own table follows this one.
 
 | Target | Specification or goal | Release 1.1 measured | Source |
 |---|---|---|---|
-| Clock | 1.0625 GHz (941.18 ps) | setup: top +36.5 ps, flat +24.2 ps; partition +10.9 ps | S15, F8, S16 |
-| Hold | no violation, 8 ps uncertainty | top +8.0 ps, flat +8.0 ps and +1.3 ps in scan shift; partition +7.5 ps | S15, F8, S16 |
-| Top own cells | 32,000 at most | 20,434 synthesized, 34,759 placed | S15 |
-| Static IR drop | 2.0% at the top | 1.34% on the worse rail | Q24 |
-| Power | (no limit) | 186.9 mW on the sustained workload | Q24 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 86.7% and 80% | S15 |
-| Coverage | 90% of lines and branches | 98.6% and 96.6% | S15 |
-| ECO goals | cells added 2,251, removed 897, moved 0, nets rerouted 3,283 at most | 2,029, 594, 0, **4,443 (missed)** | S15 |
-| Bench time | the twelve runs under 40 s | 41.2 s (missed) | S15 |
-| Hand-off views | LEF, GDS, Liberty, netlist, SPEF, SDC | LEF against GDS, Liberty (largest difference 13.5 ps at the top) and SDC read-back pass | H5 |
+| Clock | 1.0625 GHz (941.18 ps) | setup: top +26.7 ps, flat +24.2 ps; partition +10.9 ps | S18, R10, S17 |
+| Hold | no violation, 8 ps uncertainty | top +9.8 ps, flat +8.5 ps and +1.3 ps in scan shift; partition +7.5 ps | S18, R10, S17 |
+| Top own cells | 32,000 at most | 20,434 synthesized, 34,250 placed | S18 |
+| Static IR drop | 2.0% at the top | 1.34% on the worse rail | S18 |
+| Power | (no limit) | 186.8 mW on the sustained workload | S18 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90% and 80% | S18 |
+| Coverage | 90% of lines and branches | 98.6% and 96.6% | S18 |
+| ECO goals | cells added 2,251, removed 897, moved 0, resized 0, nets rerouted 3,283 at most | 1,516, 590, 0, 0, 3,081 | S18 |
+| Bench time | the twelve runs under 40 s | 32.6 s | S18 |
+| Fault runs | fail on release 1.0.1, pass on release 1.1 | `port_stop` and `filter_floor` fail on the released RTL and pass on the ECO's | R10 (`make eco1-faults`) |
+| Hand-off views | LEF, GDS, Liberty, netlist, SPEF, SDC | LEF against GDS, Liberty (largest difference 13.5 ps at the top) and SDC read-back pass | H6 |
 
 The release 1.0.1 table follows.
 
@@ -193,8 +173,8 @@ earlier one), against its 20-minute aim: CI runs the
 function checks of the configuration that ships, the ECO's, whose RTL and
 testbench are a patch that can change from landing to landing, so its
 mutants must run, and their fifty drawn mutants each repeat the twelve
-bench runs, which took about 90 s together on the earlier machine and
-41.2 s in S15. The release configuration's
+bench runs, which took about 90 s together on the earlier machine, 41.2 s
+in S15 and 32.6 s in S18. The release configuration's
 mutants do not run in CI: its RTL and testbench are locked, so they can give
 no other result than at the release, and they run in `make signoff-release`.
 A CI that runs the release configuration (`make ci
@@ -215,8 +195,9 @@ copy, synthesis, patch of the changed cones, the ECO's stage, GDS and views;
 about 15 minutes). `make signoff` builds both levels and the ECO, then runs
 the whole sign-off of the partition and of the ECO's top, one after the
 other, and the project's own checks on the ECO's layout (`make eco1-own`):
-the scan shift simulation, the four-state run of the ECO's RTL, the routed
-clock and layout reports with the placed cells by class, and flat timing of
+the scan shift simulation, the four-state run of the ECO's RTL, the two
+fault runs on release 1.0.1's RTL and on the ECO's (`make eco1-faults`),
+the routed clock and layout reports with the placed cells by class, and flat timing of
 the top with all eight partitions. `make signoff-release` runs release
 1.0.1's top and its own checks. `make release` is `make signoff` with the
 sign-off's release bars, followed by the hand-off views and their checks,
