@@ -150,9 +150,9 @@ continuous integration. Open without failing a check:
   section 5.2).
 * Continuous integration with the ECO's configuration passed from a clean
   clone of ``b1c5b10`` in 57 minutes, and from clean clones of ``1ff7529``
-  on the present machine in 25 and 30 minutes (CI2, CI3), over its
-  20-minute aim, because of the ECO's mutants (56.8, 25.0 and 29.5
-  minutes).
+  on the present machine in 25 and 30 minutes (CI2, CI3), and from a clean
+  clone of ``6064248`` in 35 minutes (CI4), over its 20-minute aim,
+  because of the ECO's mutants (56.8, 25.0, 29.5 and 34.9 minutes).
 
 5 Not run, and estimates
 ========================

@@ -170,6 +170,7 @@ S17 acq_port    26051c0  ``make release``: partition's run          SIGNOFF PASS
 S18 eco1        26051c0  ``make release``: ECO's top run            SIGNOFF PASS       ``signoff_excerpts.rst``
 R10 aladfar_acq 26051c0  ``make release``: ``eco1-own``             PASS               ``doc/reports/eco1``
 H6  both        26051c0  ``make release``: ``handoff-checks``       PASS               ``doc/reports/eco1``
+CI4 both        6064248  ``.ci/run``, clean clone, empty HOME       PASS, 35 minutes   README
 === =========== ======== ========================================== ================== ==================================
 
 R1 reads the flow's routed databases of P7 and T10, F1 the sign-off
