@@ -50,7 +50,7 @@ eco1-patch: eco1-synth
 # The routed database with the patch, its GDS and views
 # ----------------------------------------------------------------------------
 eco1-layout: eco1-patch
-	$(TOP_MAKE) TOP_BUILD=$(ECO1_BUILD) ECO_START=$(ECO1_START) ECO_PATCH=$(ECO1_TCL) eco1-top
+	$(TOP_MAKE) TOP_BUILD=$(ECO1_BUILD) ECO_NAME=eco1 ECO_START=$(ECO1_START) ECO_PATCH=$(ECO1_TCL) eco-top
 	$(ECO1_EXCEPT) --check
 
 # The [frozen] exceptions and the change report, from the stage's change log

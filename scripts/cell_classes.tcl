@@ -18,6 +18,7 @@ proc setting {name} {
 set classes {logic flops clock_tree port_buffers hold repair eco macros fill tap}
 set added {
   eco1_      eco
+  eco2_      eco
   clkbuf_    clock_tree
   port_buffer_ port_buffers
   hold       hold

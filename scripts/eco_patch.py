@@ -941,6 +941,10 @@ def main():
                 nets.add(old.instances[item["instance"]][1].get(item["pin"]))
         for item in patch["splices"]:
             nets.update((item["root"], item["own"], item["source"]))
+        # The removed cells' nets go, or lose a pin, and are routed again too.
+        for name in patch["removed_estimate"]:
+            nets.update(net for net in old.instances[name][1].values() if net is not None)
+        nets.discard(None)
         handle.write(f"nets rerouted, estimate {len(nets)}\n")
     print(open(args.report).read())
 

@@ -737,8 +737,8 @@ reason = "bits 17:16 of every status report are zero (interface specification, s
 # is half again the estimate, for the buffers that the stage's repair adds
 # to the new cones. Old cells are held in place and out of the repair. The
 # patch now reuses old logic inside the splices' cones too, and estimates
-# 1,244 cells added, 598 removed and 1,847 nets (build/eco1/patch.rpt); the
-# bounds stay as set.
+# 1,244 cells added, 598 removed and 2,485 nets with the removed cells' nets
+# counted (build/eco1/patch.rpt); the bounds stay as set.
 [[goal]]
 figure = "cells_added"
 max    = 2251

@@ -132,12 +132,14 @@ drop-top:
 	cd $(CURDIR) && $(TOP_VIEWER) -log $(TOP_BUILD)/logs/drop_$(notdir $(basename $(DROP_DEF))).log $(TOP_SCRIPTS)/drop.tcl
 
 # ----------------------------------------------------------------------------
-# Functional ECO on the released routed top (ECO_START) into TOP_BUILD, as
+# Functional ECO ECO_NAME on a routed top (ECO_START) into TOP_BUILD, as
 # 6_final so that the GDS, extraction and view targets serve it unchanged
 # ----------------------------------------------------------------------------
-.PHONY: eco1-top
-eco1-top:
+.PHONY: eco-top
+eco-top:
 	mkdir -p $(TOP_BUILD)/logs
-	$(call TOP_STAGE,eco1,$(ECO_START),CLOCK_TREE_BUILT=1 ECO_PATCH=$(ECO_PATCH) ECO_PREFIX=eco1_)
+	cd $(CURDIR) && env -u LOAD_NETLIST LOAD_DB=$(ECO_START) CLOCK_TREE_BUILT=1 ECO_PATCH=$(ECO_PATCH) \
+	  ECO_PREFIX=$(ECO_NAME)_ $(ECO_SETTINGS_$(ECO_NAME)) $(TOP_TIMER) -o $(TOP_BUILD)/logs/$(ECO_NAME).time \
+	  $(TOP_PNR) -log $(TOP_BUILD)/logs/$(ECO_NAME).log $(TOP_SCRIPTS)/eco.tcl
 	$(MAKE) -f $(TOP_SCRIPTS)/top.mk TOP_BUILD=$(TOP_BUILD) PICTURE=6_final pictures-top
 	$(MAKE) -f $(TOP_SCRIPTS)/top.mk TOP_BUILD=$(TOP_BUILD) gds-top

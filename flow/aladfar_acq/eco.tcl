@@ -1,5 +1,5 @@
 # ============================================================================
-# eco1.tcl : functional patch on the released routed top
+# eco.tcl : functional patch on a routed top
 # ============================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
@@ -201,6 +201,10 @@ proc net_is_read {net} {
   return 0
 }
 
+# With ECO_KEEP_TRIMMED 1 a net that only loses readers keeps its wire,
+# whose branch to the removed pin is left open.
+set keep_trimmed [setting ECO_KEEP_TRIMMED 0]
+set trimmed [dict create]
 set removed 0
 set queue {}
 dict for {name origin} $losing {
@@ -235,7 +239,11 @@ while {[llength $queue] > 0} {
     foreach in [$inst getITerms] {
       if {[$in isInputSignal] && [$in getNet] ne "NULL" && ![[$in getNet] isSpecial]} {
         lappend inputs [list [[$in getNet] getName] $origin]
-        touch [$in getNet]
+        if {$keep_trimmed} {
+          dict set trimmed [[$in getNet] getName] 1
+        } else {
+          touch [$in getNet]
+        }
       }
     }
     puts $log "removed [$inst getName] [$master getName]: unread once $origin"
@@ -370,35 +378,38 @@ foreach inst [$block getInsts] {
 # it into the nearest free sites and leaves more nets than tracks. The new
 # cells get free sites beside them and are spread, the old ones locked.
 set pad [setting ECO_PADDING 0]
-if {$pad > 0} {
+if {$pad > 0 && [dict size $new_cells] > 0} {
   set_placement_padding -instances [dict keys $new_cells] -left $pad -right $pad
 }
 set density [setting ECO_DENSITY 0]
-if {$density > 0} {
+if {$density > 0 && [dict size $new_cells] > 0} {
   global_placement -incremental -skip_io -density $density
 }
 detailed_placement
 
 # The new cones come from synthesis unsized and unbuffered. Only new cells
 # are sized, and buffers join only their nets, since every old path met
-# timing in the released layout.
+# timing in the released layout. With ECO_REPAIR 0 the new cells stay as
+# synthesis gave them, because the repairs' margins also buffer old nets.
 estimate_parasitics -global_routing
 foreach inst $held {
   $inst setDoNotTouch 1
 }
-eval [setting TOP_REPAIR_SCOPE_CMD]
-repair_design
-# Every buffer is one more net to route, so sizing goes first.
-set first [setting ECO_SETUP_FIRST_ARGS none]
-if {$first ne "none"} {
-  repair_timing -setup {*}$first
+if {[setting ECO_REPAIR 1]} {
+  eval [setting TOP_REPAIR_SCOPE_CMD]
+  repair_design
+  # Every buffer is one more net to route, so sizing goes first.
+  set first [setting ECO_SETUP_FIRST_ARGS none]
+  if {$first ne "none"} {
+    repair_timing -setup {*}$first
+  }
+  repair_timing -setup
+  detailed_placement
+  estimate_parasitics -global_routing
+  repair_timing -setup
+  repair_timing -hold -hold_margin [setting HOLD_MARGIN]
+  detailed_placement
 }
-repair_timing -setup
-detailed_placement
-estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin [setting HOLD_MARGIN]
-detailed_placement
 foreach inst $held {
   $inst setDoNotTouch 0
   $inst setPlacementStatus PLACED
@@ -442,6 +453,9 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental
 puts $log "nets rerouted $rerouted"
+if {$keep_trimmed} {
+  puts $log "nets trimmed, wires kept [llength [lmap name [dict keys $trimmed] {expr {[$block findNet $name] eq "NULL" || [dict exists $touched $name] ? [continue] : $name}}]]"
+}
 puts $log "cells added [llength $added], removed $removed"
 close $log
 
