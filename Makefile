@@ -13,6 +13,7 @@ include scripts/flat.mk
 include scripts/handoff.mk
 include ci.mk
 include eco/eco1.mk
+include eco/eco2.mk
 
 OWN          := scripts/own_check.sh
 TOP_MAKE     := $(MAKE) --no-print-directory -f flow/aladfar_acq/top.mk
@@ -117,7 +118,7 @@ early-top:
 # kind, without wires
 # ----------------------------------------------------------------------------
 PICTURE_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
-README_TOP_DEF ?= build/eco1/flow_top/6_final.def
+README_TOP_DEF ?= build/eco2/flow_top/6_final.def
 readme-picture:
 	$(PYTHON_EXE) scripts/layout_picture.py --top-def $(README_TOP_DEF) \
 	  --partition-def build/flow/acq_port/6_final.def \
@@ -149,24 +150,26 @@ signoff-top:
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-runs layouts release
-# What ships is the partition and the top after ECO 1; release 1.0.1's top
-# is built as the ECO's start, and its own whole run is signoff-release.
+# What ships is the partition and the top after ECO 2. Release 1.0.1's top
+# and the top after ECO 1 are built as the ECOs' starts; the first has its
+# own whole run in signoff-release, the second in signoff-eco1.
 signoff-runs:
 	status=0; \
 	$(SIGNOFF) signoff/acq_port.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) signoff/aladfar_acq_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) signoff/aladfar_acq_eco2.toml $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
-# Both levels to GDS and their routed views, then the ECO on the top; on a
+# Both levels to GDS and their routed views, then the ECOs on the top; on a
 # built tree only what changed is redone.
 layouts:
 	$(MAKE) --no-print-directory port
 	$(MAKE) --no-print-directory top
 	$(MAKE) --no-print-directory eco1
+	$(MAKE) --no-print-directory eco2
 
 signoff: layouts
 	status=0; \
-	for target in signoff-runs eco1-own; do \
+	for target in signoff-runs eco2-own; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -13,7 +13,7 @@ CI_COMMA          := ,
 # The released RTL and testbench are held to the lock, so the release's
 # mutants cannot change between landings; they run in the whole sign-off
 # runs of make signoff. Any other configuration runs its own mutants here.
-CI_CONFIG         ?= signoff/aladfar_acq_eco1.toml
+CI_CONFIG         ?= signoff/aladfar_acq_eco2.toml
 CI_RELEASE_CONFIG := signoff/aladfar_acq.toml
 CI_CHECKS         ?= lock,design,bench,coverage$(if $(filter $(CI_RELEASE_CONFIG),$(CI_CONFIG)),,$(CI_COMMA)mutants)
 CI_FUNCTION_OUT   := build/signoff/ci_function
@@ -73,7 +73,7 @@ ci-early:
 # placed or the top synthesized (8 each) beside a simulator build (4).
 # The model lane is the longest (a single-threaded sweep of 1,200 bursts).
 CI_LANES             := function mutants simulation model layout
-CI_PARTS_function    ?= ci-function eco1-xsim
+CI_PARTS_function    ?= ci-function eco2-xsim
 CI_PARTS_mutants     ?= ci-mutants
 CI_PARTS_simulation  ?= unit rate-change
 CI_PARTS_model       ?= model
@@ -83,7 +83,7 @@ ci-lanes:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	@echo "ci: lanes $(CI_LANES), function checks of $(CI_CONFIG) ($(CI_CHECKS)), load $$(cut -d' ' -f1-3 /proc/loadavg)"
-	@$(MAKE) --no-print-directory eco1-source > $(CI_DIR)/eco1-source.log 2>&1 || { tail -30 $(CI_DIR)/eco1-source.log; exit 1; }
+	@$(MAKE) --no-print-directory eco2-source > $(CI_DIR)/eco2-source.log 2>&1 || { tail -30 $(CI_DIR)/eco2-source.log; exit 1; }
 	@start=$$(date +%s); pids=""; \
 	for lane in $(CI_LANES); do \
 	  $(MAKE) --no-print-directory ci-lane-$$lane & pids="$$pids $$!"; \

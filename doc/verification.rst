@@ -527,3 +527,76 @@ moved to 6,144 to 6,400 cycles and on one with its end at 4,200 cycles.
 * The twelve runs took 32.6 s together in the sign-off's bench of
   release 1.1 (``rtl_simulation_s``, S18), and 41.2 s in S15, before the
   rounds of ``silent_late`` were moved into one block.
+
+8 Testbench of release 1.2
+==========================
+
+Release 1.2 (ECO 2) ships the testbench of release 1.1 with the changes of
+``eco/eco2.patch``, which ``make eco2-source`` applies on top of ECO 1's
+patch to a copy under ``build/eco2/src``. The twelve runs stay, and
+``port_stop`` gains a last episode, ``stop_drop_order``. The other eleven
+records are the same as release 1.1's byte for byte.
+
+8.1 Report order of dropped descriptors
+---------------------------------------
+
+Once the state engine's scan reaches a port that is off, it drains one
+entry a cycle and stays there while descriptors keep coming. Whether a
+descriptor sent to a port that is already off finds the queue full
+therefore depends on the scan position, which the testbench does not
+control. The episode fills each port's queue while the port is live and
+cannot dispatch, and takes the port off inside a back-to-back run of
+descriptors. Up to the second cycle after that the queue is still full
+wherever the scan is, so those descriptors must give DROP_FULL. The
+descriptors of the episode are given in the following table.
+
+============================== ========================================= ========================
+Descriptors                    Sent                                      Expected report
+============================== ========================================= ========================
+port 5, ONUs 100 and 101       silent, INITs in flight                   DROP_RESET, in order,
+                                                                         within 200 cycles of
+                                                                         ``p5_rst_n`` (rule 2)
+port 5, ONUs 102 to 105        queued behind them                        DROP_RESET, in order
+                                                                         (rule 2)
+port 5, ONUs 106 to 112        back to back, ``p5_rst_n`` asserted one   DROP_FULL for 106 to
+                               cycle after ONU 106                       111, either for 112
+port 0, ONUs 100 to 103        clocks stopped, queued while the CFG of   DROP_RESET, in order
+                               a SET_FILTER waits for credit             (rule 1)
+port 0, ONUs 104 to 110        back to back, the port taken as stopped   DROP_FULL for 104 to
+                               at ONU 107                                107, either for 108 to
+                                                                         110
+ports 5 and 0, ONUs 120 to 125 back to back, the port off for longer     DROP_RESET for 120 to
+                                                                         123 in order, either
+                                                                         for 124 and 125
+============================== ========================================= ========================
+
+"Either" accepts DROP_FULL at any time or DROP_RESET in descriptor order.
+Every other report of the port must match its oldest open descriptor, so a
+DROP_RESET that overtakes an older one fails the run. Afterwards ``p5_rst_n``
+is released, port 0 gets its clocks, a reset and a release, and each port
+gives the model's seed and DONE for one burst.
+
+On release 1.1 ``port_stop`` fails in this episode at both ports (first
+line: port 5 expects DROP_RESET for ONU 100 and sees it for ONU 110), and
+nothing of the earlier episodes fails. On release 1.2 it passes. ``make
+eco2-faults``, one of the own checks, runs it on both RTLs and requires
+errors at both ports on release 1.1, and it is refused when ECO 2's RTL
+stands in for ECO 1's. With the episode shifted by 0 to 7 cycles before
+each port's fill, so that the scan stood at each of its eight positions,
+release 1.1 failed at both ports and release 1.2 passed, in scratch copies
+of the testbench that are not kept.
+
+8.2 Not covered
+---------------
+
+* The wait after the SET_FILTER (``CREDIT_WAIT_FILL``, 43 cycles) and the
+  place of the port reset are tuned to the 48-cycle credit wait, the
+  two-flop reset synchronizer and the dispatch time of this RTL, with one
+  to two cycles of margin. If that timing moves, the strict DROP_FULL
+  entries fail the run on a correct design rather than pass a wrong one.
+* The "either" descriptors cannot tell DROP_FULL from DROP_RESET in order,
+  so a design that reported them DROP_RESET in order would pass them.
+* On release 1.1 the two ports' errors use up the testbench's budget of 20
+  errors, so failures in the later six-descriptor groups are not printed.
+* A stopped port whose queue fills only after it was taken as stopped is
+  covered only at some scan positions, by the six-descriptor groups.

@@ -16,11 +16,11 @@ HANDOFF_KLAYOUT_PY  ?= $(PYTHON_EXE)
 # that is missing there, or older than its database, is built by the flow's
 # own target in the work folder, which is the build folder unless another
 # is given (as for a build that must not be written).
-# The top that ships is release 1.1's, after ECO 1.
+# The top that ships is release 1.2's, after ECO 2.
 HANDOFF_PORT_BUILD  ?= build/flow/acq_port
-HANDOFF_TOP_BUILD   ?= build/eco1/flow_top
+HANDOFF_TOP_BUILD   ?= build/eco2/flow_top
 HANDOFF_RUN_acq_port    ?= acq_port
-HANDOFF_RUN_aladfar_acq ?= aladfar_acq_eco1
+HANDOFF_RUN_aladfar_acq ?= aladfar_acq_eco2
 HANDOFF_PORT_WORK   ?= $(HANDOFF_PORT_BUILD)
 HANDOFF_TOP_WORK    ?= $(HANDOFF_TOP_BUILD)
 HANDOFF_SIGNOFF     ?= build/signoff

@@ -247,3 +247,12 @@ GDS_LAYER_MAP             =
 export ECO_PADDING          = 1
 export ECO_DENSITY          = 0.6
 export ECO_SETUP_FIRST_ARGS = -skip_buffering -skip_gate_cloning
+
+# ----------------------------------------------------------------------------
+# ECO 2
+# ----------------------------------------------------------------------------
+# The patch adds one OR gate beside the register that it drives, so it is
+# neither spread nor repaired. The repairs' margins would otherwise buffer
+# 28 old nets (4 for slew, 24 for hold) whose paths met timing in ECO 1's
+# sign-off.
+ECO_SETTINGS_eco2 = ECO_DENSITY=0 ECO_REPAIR=0 ECO_KEEP_TRIMMED=1
