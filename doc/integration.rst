@@ -163,7 +163,8 @@ release of           ``s_axis_tready`` rises 4 ``clk_core`` cycles after the syn
 ``rst_core_n``       release, the first channel credits 8 cycles after both resets are
                      released, and the SRAM clear runs for 256 cycles behind them
 port reset           ``pN_rst_n`` alone resets port N and disturbs no other port, and its
-                     queued and in-flight descriptors are reported as DROP_RESET
+                     queued, in-flight and later descriptors are reported as DROP_RESET
+                     (interface specification, section 2)
 functional operation ``test_mode`` and ``scan_en`` held low
 ==================== ======================================================================
 
@@ -272,17 +273,16 @@ flops of the top (R4). The flops outside them are the first synchronizer
 stages and the rate mux's select chains, which are kept as plain flops, and
 flops with an asynchronous reset, which have no scan twin.
 
-5.2 Registers of ECO 1 outside the chains
------------------------------------------
+5.2 Top registers outside the chains
+------------------------------------
 
-ECO 1 (release 1.1) adds 116 flops to the top, listed in the following
-table. They are plain flops outside the chains, so that the 36 chains keep
-the cells, order, lengths and polarities of release 1.0.1, and the scan
-shift simulation and the chip's test programs stay valid. Stitching them in
-would have rerouted the chain nets across the spine. All of them follow
-``scan_clk`` in test mode, and all but ``due_port`` and ``due_hi``, which
-hold data only, are cleared by ``rst_core_n``. Faults in their logic are
-not covered by scan patterns.
+The 116 flops of the top listed in the following table are plain flops
+outside the chains. The 36 chains therefore keep the cells, order, lengths
+and polarities for which the scan shift simulation and the chip's test
+programs were written, and no chain net has to be rerouted across the spine.
+All of them follow ``scan_clk`` in test mode, and all but ``due_port`` and
+``due_hi``, which hold data only, are cleared by ``rst_core_n``. Faults in
+their logic are not covered by scan patterns.
 
 =============================================== ====== ========================================
 Registers                                       Flops  Function
@@ -301,21 +301,24 @@ Registers                                       Flops  Function
 --------------------
 
 ``test_mode`` high selects ``scan_clk`` for every register of both levels
-and opens every clock gate. ``scan_en`` high shifts and low captures. Both
-resets must be held high during shift, so that the reset synchronizers leave
-the chains alone. The select synchronizers of the eight glitch-free muxes
-are not scanned and hold no test state, and the line clocks may run during
-shift. The ``scan_shift`` mode times the chain pins at 100 MHz with 40% of
-the period outside, from the mean ``scan_clk`` arrival. While the chains
-shift, every scan flop takes its scan input, so nothing inside captures the
+but the select chains of the glitch-free muxes. ``scan_en`` high shifts and
+low captures. The only clock gate, on the 576 north input registers of each
+partition, has its test enable on ``scan_en``, so it is open in shift. In
+capture it follows its functional enable (an INIT armed or a capture
+running), and those registers hold their value otherwise. Both resets must
+be held high during shift, so that the reset synchronizers leave the chains
+alone. The select synchronizers of the eight glitch-free muxes are not
+scanned and hold no test state, and the line clocks may run during shift.
+The ``scan_shift`` mode times the chain pins at 100 MHz with 40% of the
+period outside, from the mean ``scan_clk`` arrival. While the chains shift,
+every scan flop takes its scan input, so nothing inside captures the
 functional inputs, and the chip reads no functional output. The chip must
 change the functional inputs (symbol buses, valid, burst markers, lanes,
-``s_axis_*`` and ``m_axis_tready``) only from 50% to 80% of the shift
-period after the rising edge of ``scan_clk``, or hold them. The seeds and
-the MAC outputs keep the chain outputs' 40% outside. The scan
-shift simulation drives every functional input from noise that changes at
-both ``scan_clk`` edges and between them, and every chain still shifts
-exactly.
+``s_axis_*`` and ``m_axis_tready``) only from 50% to 80% of the shift period
+after the rising edge of ``scan_clk``, or hold them. The seeds and the MAC
+outputs keep the chain outputs' 40% outside. The scan shift simulation
+drives every functional input from noise that changes at both ``scan_clk``
+edges and between them, and every chain still shifts exactly.
 
 No sign-off mode times scan capture. Inside each partition, the port
 registers that take data from core registers (the core-to-port crossings)
@@ -436,10 +439,13 @@ The block relies on the following behaviour of the MAC and the front end:
 * At most four descriptors are outstanding for a port beyond its running
   burst. A further one is dropped and reported, and the input never stalls
   for it.
-* Bursts of one port start at least 800 port cycles apart.
+* Bursts of one port start at least 800 port cycles apart, in cycles of
+  the earlier burst's rate.
+* Grant starts of one port are at least 800 port cycles apart, in cycles of
+  the earlier grant's rate, whether or not the ONU sends.
 * The marker ``pN_rx_sob`` falls inside the grant window, which is 4
   time-count steps either side of the grant start as the port sees the
-  count, a few port cycles late (interface specification, section 4.3).
+  count (interface specification, section 4.3).
 * ``pN_rx_valid`` is high in every cycle of the preamble. A gap aborts the
   burst.
 * The MAC loads the time count with SET_TIME and sends SET_FILTER and
@@ -447,7 +453,8 @@ The block relies on the following behaviour of the MAC and the front end:
 
 The seed leaves at most 800 port cycles after the cycle in which
 ``pN_rx_sob`` is high, which sets the length of the equalizer's payload
-delay line. ``s_axis_tready`` is low only in reset and for at most 64
-cycles while a SET_FILTER is sent to the ports. A report that finds the
-status queue full is counted and given in a later LOST report, so the MAC
-may hold ``m_axis_tready`` low without stalling the block.
+delay line. ``s_axis_tready`` is low only in the cases of section 6.1 of the
+interface specification, and apart from ``rst_core_n`` for at most 50 cycles
+at a time. A report that finds the status queue full is counted and given in
+a later LOST report, so the MAC may hold ``m_axis_tready`` low without
+stalling the block.

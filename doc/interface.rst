@@ -69,30 +69,33 @@ to its end. Its seed still leaves on ``pN_seed``, but its DONE or ABORT
 response is suppressed, so that no response of a burst from before the reset
 reaches the restarted top.
 
-``pN_rst_n`` does not disturb any other port. Every descriptor of port N that
-is queued or in flight when ``pN_rst_n`` is asserted is reported as dropped
-(section 6.2). The SRAM entries of port N's ONUs keep their last written
-contents.
+``pN_rst_n`` does not disturb any other port. While port N is in reset, its
+queued, in-flight and later descriptors are reported DROP_RESET, in the
+order of the descriptors. A descriptor that finds the port's queue full is
+reported DROP_FULL at once instead, which may overtake the reports of older
+descriptors. The top sees the release of ``pN_rst_n`` through a two-flop
+synchronizer, and a descriptor acts one cycle after its acceptance, from the
+parser's register. A descriptor accepted at the first ``clk_core`` edge
+after ``pN_rst_n`` rises at the pin is therefore still reported DROP_RESET,
+and so is one accepted at the second edge when the synchronizer resolves
+late. Later descriptors are handled normally. The port ignores ``rx_sob``
+while it is in reset. The SRAM entries of port N's ONUs keep their last
+written contents.
 
 The filter constants of a port are cleared by ``pN_rst_n``. After
 ``rst_core_n`` the top's constants and inflation rates return to their
 defaults (filter specification), and the first message that the top sends to
 every port is a CFG with its constants. After ``pN_rst_n`` the first message
 that the top sends to port N is a CFG with its current constants, so a port
-never runs a burst with constants other than the top's.
-
-No port accepts a transfer while the logic behind it is in reset.
-``s_axis_tready`` is low while ``rst_core_n`` is low and for 4 cycles after
-its synchronized release. A descriptor for port N that arrives while port N
-is in reset is dropped and reported as dropped. The port ignores ``rx_sob``
-while it is in reset.
+never runs a burst with constants other than the top's. ``s_axis_tready``
+is low during ``rst_core_n`` and for a few cycles after it (section 6.1).
 
 2.1 Stopped port clock
 ----------------------
 
-From release 1.1 the top takes a port whose clock has stopped out of
-service, so that the other seven ports and the MAC interface go on at their
-rates. A port is taken as stopped in either of two cases:
+The top takes a port whose clock has stopped out of service, so that the
+other seven ports and the MAC interface go on at their rates. A port is
+taken as stopped in either of two cases:
 
 * A CFG was sent to it and its request credit has not returned after 48
   ``clk_core`` cycles. A port takes a CFG at once, and its credit returns
@@ -108,16 +111,15 @@ the port behind a burst that runs on over ``rst_core_n``. The top
 dispatches a port only while it holds that port's request credit and owes
 it no CFG, so an INIT never waits in the top for a stopped port.
 
-A stopped port is treated as a port held in reset until its ``pN_rst_n``
-is asserted: its queued, in-flight and later descriptors are reported
-DROP_RESET (DROP_FULL when its queue is full), no message is sent to it,
-its CFG is not waited for, and PORT_STATUS reads 00 for it. A DROP_RESET
-for a port whose ``pN_rst_n`` was not asserted is therefore the chip's sign
-that the port was taken as stopped. While the stop is not yet found, the
-port's own descriptors wait and later ones are dropped with DROP_FULL once
-its queue is full, but no other port and no MAC handshake waits for it. A
-SET_FILTER that finds a stopped port's CFG credit outstanding keeps
-``s_axis_tready`` low for at most about 50 cycles.
+A stopped port is treated as a port held in reset (section 2) until its
+``pN_rst_n`` is asserted. No message is sent to it, its CFG is not waited
+for, and PORT_STATUS reads 00 for it. A DROP_RESET for a port whose
+``pN_rst_n`` was not asserted is therefore the chip's sign that the port was
+taken as stopped. While the stop is not yet found, the port's own
+descriptors wait and later ones are dropped with DROP_FULL once its queue is
+full, but no other port waits for it. A SET_FILTER that finds a stopped
+port's CFG credit outstanding holds ``s_axis_tready`` low until the stop is
+found (section 6.1).
 
 A port whose ``pN_rst_n`` is released while its clock is stopped may be
 found only by the second rule. The port side of its request mailbox is not
@@ -130,16 +132,6 @@ state, the port's remaining descriptors are reported DROP_RESET, and the
 port takes its CFG and works normally again. Without that reset a stopped
 port stays out of service, and a port whose clock returns before its reset
 may run INITs whose descriptors were already reported.
-
-In release 1.0.1 the top had one INIT register that waited for the credit
-of its port, and a SET_FILTER waited for the CFG credit of every port that
-was not in reset. A port whose clock stopped before it took a message
-therefore stopped dispatch at every port, or held ``s_axis_tready`` low.
-Holding that port's ``pN_rst_n`` asserted released the stall for as long as
-it was held, since a port in reset was left out of both waits. Once the
-reset was released with the clock still stopped, the partition's first
-credit let the CFG go out, it was never taken, and the stall returned at the
-next INIT for that port or the next SET_FILTER.
 
 3 Pins of aladfar_acq
 =====================
@@ -172,7 +164,8 @@ m_axis_tvalid           out   1      clk_core
 m_axis_tready           in    1      clk_core
 scan_clk                in    1                       scan shift clock
 scan_en                 in    1      static in func.  scan shift enable
-test_mode               in    1      static           selects scan_clk for every register
+test_mode               in    1      static           selects scan_clk for every register but the
+                                                         select chains of the glitch-free muxes
 scan_in                 in    4      scan_clk         scan chain inputs of the top
 scan_out                out   4      scan_clk         scan chain outputs of the top
 ======================= ===== ====== ================ ==========================================
@@ -231,13 +224,22 @@ The other preamble symbols are not used.
 ----------------
 
 Every INIT names the start of its grant in units of the time count (section
-7.1). The port sees the time count through a Gray-coded synchronizer, a few
-port cycles late. A marker is taken only while an INIT is armed and the
-port's time count ``t`` satisfies ``-4 <= (t - start) <= 4``, computed as a
-signed 24-bit difference. An armed INIT whose window has passed
+7.1). A marker is taken only while an INIT is armed and the port's time
+count ``t`` satisfies ``-4 <= (t - start) <= 4``, computed as a signed
+24-bit difference. An armed INIT whose window has passed
 (``(t - start)`` from 5 to 2^23 - 1) with no marker ends with NO_BURST. A
 marker outside the window of the armed INIT, or with no INIT armed, is
 ignored.
+
+The port's time count lags the top's. On ``clk_core`` the count passes the
+spine stage (ports 0, 1, 6 and 7 only) and the partition's input and
+Gray-code registers. In the port domain it passes a two-flop synchronizer,
+two conversion registers and two difference registers, and the window flags
+take effect only when two samples in a row agree. The flags therefore follow
+the top's count by at most 3 ``clk_core`` cycles and 8 port cycles, and a
+marker at the pins is judged against a count at most 3 ``clk_core`` cycles
+and 7 port cycles old. A synchronizer that resolves late adds one port
+cycle.
 
 5 Port behaviour
 ================
@@ -263,13 +265,14 @@ is armed while it waits for its marker. Once the marker is taken it becomes
 the running burst. The 16 captured symbols are taken as they pass, and the
 filter makes one full update for each. After the 16th update the seed is
 formed and leaves on ``pN_seed`` with a one-cycle ``pN_seed_valid``. The
-seed stays on ``pN_seed`` until the next seed. The port then sends DONE with
-the posterior in the saved format.
+seed stays on ``pN_seed`` until the next seed or ``pN_rst_n``, which clears
+it to zero. The port then sends DONE with the posterior in the saved format.
 
 ``pN_seed_valid`` rises at most 800 port cycles after the cycle in which
 ``pN_rx_sob`` was high at the pins. The port is idle again at most 784 port
 cycles after that cycle. Bursts of one port may start every 800 port
-cycles, counted between markers at the pins.
+cycles, in cycles of the earlier burst's rate, counted between markers at
+the pins.
 
 5.2 Abort and no burst
 ----------------------
@@ -308,9 +311,32 @@ Bits        Field
 
 The frequency is kept and saved in turns per high-rate symbol. At low rate
 the port scales it to the low-rate symbol for the time update and for the
-seed. The largest offset that can be found is half a turn per captured
-step of 64 symbols (1/128 turn per symbol), about 199 MHz at high rate and
-99.6 MHz at low rate.
+seed. The frequency fields and the phase ambiguity of the captured step
+(half a turn per 64 symbols) both limit the offset to 1/128 turn per symbol
+of the active rate, about 199 MHz at high rate and 99.6 MHz at low rate.
+
+A first contact from the default prior finds a much smaller offset. The
+following table gives the offsets found, measured with ``python3 -m
+model.first_contact`` at a noise of 0.8 LSB per component, for a channel at
+the prior's polarization and phase and for 40 random channels. A frequency
+counts as found when the seed's frequency is within 2^-12 turn per symbol
+of the offset.
+
+=================== ========== ========== ================== ==================
+Offset              High rate  Low rate   Prior's channel,   Random channels
+(turn per symbol)   (MHz)      (MHz)      high and low       found, high and low
+=================== ========== ========== ================== ==================
+0                   0          0          found, found       35, 33
+0.001               25.5       12.8       found, found       26, 25
+0.002               51.0       25.5       found, found       7, 13
+0.0025              63.8       31.9       missed, found      2, 5
+0.003               76.5       38.2       missed, missed     0, 2
+0.004               102.0      51.0       missed, missed     0, 0
+=================== ========== ========== ================== ==================
+
+At the prior's channel the quality code is 8 or 9 when the frequency is
+found and 4 or 5 when it is missed. No first contact finds 0.005 or 0.007
+turn per symbol.
 
 6 MAC interface
 ===============
@@ -340,22 +366,39 @@ MALFORMED report is sent.
 
 Descriptors come in order of grant start across all ports, at least 256
 ``clk_core`` cycles ahead of the grant start, and at most four are
-outstanding for a port beyond its running burst. ``s_axis_tready`` is never
-held low because a port's queue is full: such a descriptor is dropped at
-once and reported as DROP_FULL. ``s_axis_tready`` is low only in reset,
-while a SET_FILTER is being sent to the ports, and while the CFG that follows
-a reset is being sent. Each of these takes at most 64 cycles. The low for a
-SET_FILTER starts in the cycle after its last beat is accepted.
+outstanding for a port beyond its running burst. The grant starts of one
+port are at least 800 port cycles apart, in cycles of the earlier grant's
+rate (50 time-count steps after a high-rate grant, 100 after a low-rate
+one), whether or not the ONU sends. ``s_axis_tready`` is never held low
+because a port's queue is full: such a descriptor is dropped at once and
+reported as DROP_FULL.
 
 SET_FILTER sets the filter constants of all eight ports, and SET_INFLATION
-sets the inflation rates. From release 1.1 an R below 737 is raised to 737,
-the smallest R for which the filter specification claims positive variances,
-and a CLAMPED report gives the R that was sent. The report is queued when the
-new constants take effect. The MAC sends either only while no descriptor is
+sets the inflation rates. An R below 737 is raised to 737, the smallest R
+for which the filter specification claims positive variances, and a CLAMPED
+report gives the R that was sent. The report is queued when the new
+constants take effect. The MAC sends either only while no descriptor is
 outstanding. A burst whose descriptor was outstanding when one of them
-arrived may use the old or the new values. SET_TIME sets
-the time count in the cycle after the packet is accepted. A QUERY is
-answered with a PORT_STATUS report.
+arrived may use the old or the new values. SET_TIME sets the time count in
+the cycle after the packet is accepted. A QUERY is answered with a
+PORT_STATUS report.
+
+``s_axis_tready`` is low only in the following cases:
+
+* while ``rst_core_n`` is low and for 4 cycles after its synchronized
+  release,
+* from the cycle after the last beat of a SET_FILTER is accepted until its
+  CFG has gone to every port that is not in reset or stopped, which takes 6
+  cycles when every port holds its request credit,
+* between the two beats of a SET_FILTER, while a CFG that a port is owed
+  after ``rst_core_n`` or its ``pN_rst_n`` has not yet gone out (up to 10
+  cycles for a SET_FILTER sent as soon as ``s_axis_tready`` rises after
+  ``rst_core_n``).
+
+With the MAC keeping to the rules of this section, no low outside
+``rst_core_n`` lasts more than 50 cycles. The longest is a SET_FILTER whose
+CFG finds the credit of a stopped port outstanding, which waits until the
+port is taken as stopped (section 2.1).
 
 6.2 Status reports
 ------------------
@@ -383,13 +426,17 @@ Code  Name         Information
 3     NO_BURST     zero
 4     DROP_FULL    zero: the descriptor found its port's queue full
 5     DROP_RESET   zero: the descriptor was queued or in flight at a port reset,
-                   or arrived while its port was in reset or stopped (section 2.1)
-6     LOST         number of reports lost since the last LOST report, saturating
+                   or arrived while its port was in reset or stopped (sections 2
+                   and 2.1)
+6     LOST         number of reports lost since the last LOST report, saturating;
+                   port and ONU fields are zero
 7     PORT_STATUS  two bits a port, port N at [2N+1:2N]: bit 0 low rate active,
-                   bit 1 busy; port and ONU fields are zero
+                   bit 1 busy (an INIT armed, or a burst whose seed and response
+                   have not yet left); both bits 00 while the port is in reset or
+                   taken as stopped; port and ONU fields are zero
 8     MALFORMED    type field of the discarded packet; port and ONU fields are zero
 9     CLAMPED      R of a SET_FILTER that was below 737 and was raised to 737;
-                   port and ONU fields are zero (from release 1.1)
+                   port and ONU fields are zero
 ===== ============ ==================================================================
 
 Every accepted descriptor gives exactly one report of DONE, ABORT, NO_BURST,
@@ -397,6 +444,31 @@ DROP_FULL or DROP_RESET, unless ``rst_core_n`` removes it or the report is
 lost. The reports of one port come in the order of its descriptors, except
 DROP_FULL, which is reported at once and may overtake the reports of older
 descriptors of that port. Reports of different ports may come in any order.
+
+The largest delays from an event to the queueing of its report in the
+status queue, ahead of any ``m_axis`` back-pressure, are given in the
+following table in ``clk_core`` cycles. They hold with every synchronizer
+resolving at its first edge, and a late one adds a cycle of its own clock.
+W is the wait for the state engine's scan to reach the port. The scan
+visits the ports in turn, one a cycle, and stays on a port for one cycle
+for each report or retirement it makes there, six cycles for each INIT it
+reads and nine for an age-sweep step (one each 1,024 cycles). With no other
+port at work W is at most 7.
+
+========================================== ============ ========== ==========
+From                                       Report       High rate  Low rate
+========================================== ============ ========== ==========
+descriptor accepted, its queue full        DROP_FULL    2          2
+descriptor accepted, its port in reset     DROP_RESET   3 + W      3 + W
+rise of ``pN_seed_valid``                  DONE         13 + W     15 + W
+first cycle of a gap in ``pN_rx_valid``    ABORT        10 + W     13 + W
+window passed at the port (section 4.3)    NO_BURST     9 + W      11 + W
+========================================== ============ ========== ==========
+
+A DROP_RESET also waits one cycle for each older descriptor of its port
+that is still to be reported. Responses are not retired during the SRAM
+clear after ``rst_core_n``, and a response that closely follows the port's
+previous one also waits for the retirement of that one.
 
 The status queue holds 16 reports. Retirement of a response and its SRAM
 write-back never wait for the status queue. A report that finds the queue
@@ -492,9 +564,13 @@ The age sweep visits one entry of every SRAM each 1,024 cycles. An entry
 that is valid with a gap of ``2^12`` or more against the current time count
 is written back with its valid bit clear. The read and the write of one
 sweep step follow each other on the macro with no other access between them,
-and an entry with a burst in flight is skipped. Because such entries are
-already treated as not valid (section 7.3), the sweep never changes a
-result. It prevents the 13-bit field from wrapping.
+and an entry with a burst in flight is skipped. While the time count only
+advances, such an entry is already treated as not valid (section 7.3), so
+the sweep changes no result and only keeps the 13-bit field from wrapping.
+SET_TIME can bring a gap back. After a SET_TIME takes an entry's gap to
+``2^12`` or more, a later SET_TIME that brings the gap back below ``2^12``
+finds the entry valid only if the sweep has not yet visited it. The sweep
+visits every entry within 256 x 1,024 cycles.
 
 8 Port partition pins
 =====================

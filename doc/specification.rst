@@ -71,8 +71,12 @@ select synchronizers of the glitch-free mux run on ``clk_rx_h`` and
 ``clk_rx_l`` and are not scanned. Clock muxes, clock gates, synchronizers and
 reset synchronizers are instantiated only through the wrappers
 ``clk_gfmux``, ``clk_mux2``, ``clk_gate``, ``sync_2ff`` and ``reset_sync``.
-Every clock gate is an ASAP7 ICG with its test enable on
-``scan_en | test_mode``.
+The only clock gate is that of the 576 north input registers in each
+partition's ``rx_capture``, an ASAP7 ICG with its test enable on
+``scan_en``, and the top has none. The gate is open in scan shift. In scan
+capture (``test_mode`` high, ``scan_en`` low) it follows its functional
+enable, an INIT armed or a capture running, and the input registers hold
+their value otherwise.
 
 The clock trees as built and their routed figures are given in section
 8.9.
@@ -177,17 +181,17 @@ table.
 =================== ======= ======================================================================
 Unit                Clock   Function
 =================== ======= ======================================================================
-``rx_capture``      port    576-bit boundary register, lane select, 16 x 24-bit capture buffer of
-                            preamble symbols 0, 64, ..., 960
+``rx_capture``      port    576-bit boundary register and its clock gate, lane select, 16 x 24-bit
+                            capture buffer of preamble symbols 0, 64, ..., 960
 ``ekf_core``        port    sequencer, register file, ``N_MUL`` shared 18x18 multipliers behind
                             operand muxes, adders, reciprocal, sine and cosine tables
 ``seed_out``        port    Jones matrix from the three angles, phase and frequency, 128-bit seed
                             register
-``burst_ctrl``      port    armed INIT and second buffer, grant window, input clock gate, filter
-                            start and abort, prior selection, responses, rate select
+``burst_ctrl``      port    armed INIT and second buffer, grant window, filter start and abort,
+                            prior selection, responses, rate select
 ``port_cdc``        both    message assembly, request and response mailboxes, Gray-coded time
                             count, status synchronizers, channel credits
-wrappers            both    glitch-free mux, test muxes, ICGs, synchronizers, reset synchronizers
+wrappers            both    glitch-free mux, test muxes, ICG, synchronizers, reset synchronizers
 =================== ======= ======================================================================
 
 4.2 Capture
@@ -469,7 +473,10 @@ step between two captured symbols must stay below half a turn. With a
 captured step of 64 symbols that is 1/128 turn per symbol, which is about
 199 MHz at 25.5 GBd (25.5 GHz / 128) and 99.6 MHz at 12.75 GBd. The saved
 frequency field holds 16 bits of 2^-22 turn per high-rate symbol, so its
-range of plus or minus 2^-7 turn matches the high-rate limit exactly.
+range of plus or minus 2^-7 turn matches the high-rate limit exactly. The
+seed's field holds the same bits per symbol of the active rate and matches
+the limit at both rates. A first contact from the default prior finds only
+a small part of this range (interface specification, section 5.4).
 
 8.4 Partition width
 -------------------
