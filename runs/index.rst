@@ -65,6 +65,9 @@ X11c  aladfar_acq  114c322+  ECO routed   +23.7     0            +9.4           
 X11d  aladfar_acq  114c322+  ECO routed   +36.3     0            +8.8             0 (0)
 X11e  aladfar_acq  114c322+  ECO routed   +10.7     0            +9.2             0 (0)
 X11   aladfar_acq  114c322+  ECO routed   +9.7      0            +9.9             0 (0)
+X12a  aladfar_acq  (none)    ECO routed   +10.1     0            +9.9             0 (0)
+X12b  aladfar_acq  (none)    ECO routed   +10.0     0            +9.9             0 (0)
+X12   aladfar_acq  da4bfae   ECO routed   +9.7      0            +9.9             0 (0)
 ===== ============ ========= ============ ========= ============ ======= ======== =========== ==========
 
 X1 to X9 are the ECO's stage on the routed top of T17 (record
@@ -80,7 +83,10 @@ placed cell area of ``make cell-classes`` on it. X11a to X11e are the
 trials of record ``X11_eco1_spread.rst`` on the working tree after
 ``114c322``, and X11 (trial X11f) is the layout that the next commit
 builds. Each routed clean, with no violation in the check of the whole
-block.
+block. X12a and X12b are the trials of record ``X12_eco2.rst`` on ECO 1's
+layout X11, on working trees before ``da4bfae``, and X12 (trial
+X12c) is the layout of that commit; each routed with no violation in the
+check of the whole block.
 
 T11 to T13 are recorded in ``T11_T13_top_grid_and_cells.rst``. The commit
 marked * holds the run's grid and constraints, but T11 ran without the
@@ -262,4 +268,6 @@ one after the other, and R10 and H6 followed.
   equivalent netlist.
 - ``X11_eco1_spread.rst``: ECO 1's new cells spread and fewer of its nets
   rerouted.
+- ``X12_eco2.rst``: ECO 2, the report code of a descriptor that finds its
+  queue full, with its layout trials.
 - ``signoff_excerpts.rst``: verdict lines of the sign-off runs.

@@ -631,3 +631,41 @@ mutants check notes that the survivors' proofs were stopped for memory
 eco1-own``) printed CHECK PASS for every own check and its refusal,
 ``eco1_faults`` and ``eco1_faults_refuses`` among them, and H6 (``make
 handoff-checks``) 17 rows with none failed and none not run.
+
+11 Runs of release 1.2 (ECO 2)
+==============================
+
+Q27, ``signoff run signoff/aladfar_acq_eco2.toml --only frozen,goals,equiv
+--out build/signoff/q27`` on trial X12b in the project's build (working tree
+before da4bfae), 4 minutes::
+
+    PASS  equiv        6 of 6 items passed, 61 s
+    PASS  frozen       10 of 10 items passed, 165 s
+            note: placement: frozen.except allows 8 changes
+    FAIL  goals        4 of 8 items passed, 0 s
+            fail nets_rerouted: 51 (at most 42)
+    SIGNOFF FAIL aladfar_acq_eco2 (not signed off): 2 passed; failed: goals; ...
+
+Q28, ``signoff run signoff/aladfar_acq_eco2.toml --only
+frozen,goals,equiv,routing,antenna,drc,lvs,slack --out build/signoff/q28``
+on X12 (trial X12c) in the project's build (working tree committed as
+da4bfae), 38 minutes::
+
+    PASS  equiv        6 of 6 items passed, 62 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  frozen       10 of 10 items passed, 250 s
+    PASS  slack        60 of 60 items passed, 960 s
+    PASS  lvs          7 of 7 items passed, 1217 s
+    PASS  routing      6 of 6 items passed, 1934 s
+    PASS  drc          3 of 3 items passed, 2243 s
+    ERROR goals        5 of 8 items passed, 0 s
+            pass cells_added: 1 (at most 2)
+            pass cells_removed: 8 (at most 12)
+            pass cells_moved: 0 (at most 0)
+            pass cells_resized: 0 (at most 0)
+            pass nets_rerouted: 32 (at most 42)
+    figures: wire_length_um=6.9372e+05 period_ns=0.94118 setup_slack_ns=0.026634 hold_slack_ns=0.009826
+    SIGNOFF FAIL aladfar_acq_eco2 (not signed off): 6 passed; failed: goals; ...
+
+In both, the goals in error are the bench's period and seed latency and
+the die area, which the checks left out by ``--only`` measure.
