@@ -177,6 +177,17 @@ S18 eco1        26051c0  ``make release``: ECO's top run            SIGNOFF PASS
 R10 aladfar_acq 26051c0  ``make release``: ``eco1-own``             PASS               ``doc/reports/eco1``
 H6  both        26051c0  ``make release``: ``handoff-checks``       PASS               ``doc/reports/eco1``
 CI4 both        6064248  ``.ci/run``, clean clone, empty HOME       PASS, 35 minutes   README
+Q27 eco2        (none)   ``--only frozen,goals,equiv`` on X12b      FAIL goals (nets)  ``X12_eco2.rst``
+Q28 eco2        da4bfae  ``--only frozen,goals,...,drc,lvs`` X12    PASS, goals met    ``signoff_excerpts.rst``
+Q29 eco2        aabd7ea  ``--only size,...,power,... --record``     PASS, all seven    ``signoff_excerpts.rst``
+Q30 eco2        aabd7ea  ``--only lock,design,bench,coverage``      PASS, all four     ``signoff_excerpts.rst``
+                         ``--record``
+Q31 eco2        aabd7ea  ``--only power --record``, with S19's      PASS, 39.7 mW      ``signoff_excerpts.rst``
+                         partition run copied
+Q32 eco2        aabd7ea  ``--only power --record``, with S19's      PASS, 186.8 mW     ``signoff_excerpts.rst``
+                         partition run and GDS copied
+L6  both        aabd7ea  ``make layouts`` in the release clone      equal to X12       ``runs/index.rst``
+S19 acq_port    aabd7ea  ``make release``: partition's run          SIGNOFF PASS       ``signoff_excerpts.rst``
 === =========== ======== ========================================== ================== ==================================
 
 R1 reads the flow's routed databases of P7 and T10, F1 the sign-off

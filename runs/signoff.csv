@@ -44,3 +44,18 @@ aladfar_acq_eco1,setup_slack_ns,0.026657
 aladfar_acq_eco1,synth_cells,20434
 aladfar_acq_eco1,timed_endpoints,56134
 aladfar_acq_eco1,wire_length_um,693829
+aladfar_acq_eco2,bench_acq_period,800
+aladfar_acq_eco2,bench_seed_latency,752
+aladfar_acq_eco2,cell_area_um2,4834.83
+aladfar_acq_eco2,core_area_um2,144446
+aladfar_acq_eco2,die_area_um2,147420
+aladfar_acq_eco2,excepted_endpoints,104
+aladfar_acq_eco2,exceptions,16
+aladfar_acq_eco2,hold_slack_ns,0.009826
+aladfar_acq_eco2,max_delays_ns,2.82353
+aladfar_acq_eco2,period_ns,0.94118
+aladfar_acq_eco2,power_mw,186.768
+aladfar_acq_eco2,setup_slack_ns,0.026634
+aladfar_acq_eco2,synth_cells,20765
+aladfar_acq_eco2,timed_endpoints,56134
+aladfar_acq_eco2,wire_length_um,693722

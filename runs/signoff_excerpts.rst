@@ -669,3 +669,52 @@ da4bfae), 38 minutes::
 
 In both, the goals in error are the bench's period and seed latency and
 the die area, which the checks left out by ``--only`` measure.
+
+Q29, ``signoff run signoff/aladfar_acq_eco2.toml --only
+size,placement,routing,slack,power,exceptions,constrained --record --out
+build/signoff/q29`` on X12 in the project's build at commit aabd7ea, beside
+the release run; 2 h 8 min, most of it the timing audits of exceptions and
+constrained, which the routing check waited for::
+
+    PASS  size         2 of 2 items passed, 45 s
+    PASS  placement    4 of 4 items passed, 96 s
+    PASS  slack        60 of 60 items passed, 898 s
+    PASS  power        20 of 20 items passed, 1035 s
+    PASS  exceptions   3 of 3 items passed, 6877 s
+    PASS  constrained  26 of 26 items passed, 6877 s
+    PASS  routing      6 of 6 items passed, 7351 s
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    figures: synth_cells=20765 die_area_um2=1.4742e+05 core_area_um2=1.4445e+05 cell_area_um2=4834.8
+             wire_length_um=6.9372e+05 power_mw=39.705 period_ns=0.94118 setup_slack_ns=0.026634
+             hold_slack_ns=0.009826 timed_endpoints=56134 exceptions=16 ...
+
+The project's build held no run of the partition, so its power left the
+partitions out (39.7 mW). Q30 (``--only lock,design,bench,coverage
+--record``) passed its four checks and wrote bench_acq_period=800 and
+bench_seed_latency=752; the bench's runs took 44 s beside the other runs.
+Q31 (``--only power --record``) ran with S19's partition run copied into the
+build and still gave 39.7 mW, because the partition's GDS of the build
+differed from S19's in its time stamps. Q32 ran with S19's GDS copied too
+(the two GDS have the same records but for their time stamps)::
+
+    PASS  power        20 of 20 items passed, 321 s
+    N/A   record       1 figures were written to runs/signoff.csv, not compared
+    figures: power_mw=186.77
+
+Release 1.2: ``make release`` in a clean clone of commit aabd7ea, with the
+lock beside it, started at 22:03; Q29 to Q32 ran beside it in the project's
+build. L6 (``make layouts``, 17 minutes) gave the same DEFs of the
+partition, the released top, the top after ECO 1 and after ECO 2, the same
+change logs and synthesized netlist as the project's build.
+
+S19, ``signoff run signoff/acq_port.toml --release``, 64 minutes::
+
+    PASS  lock, placement, size, structure, grid, equiv, crossings, design,
+          lvs, parasitics, electrical, slack (51 of 51), corners, bench,
+          coverage, drc, routing, rtl, gatesim (24 of 24), power, ir,
+          mutants, constrained, clocks, exceptions, sdc, goals, record (17 of 17)
+    figures: bench_acq_period=800 bench_seed_latency=752 synth_cells=38206 die_area_um2=10229
+             core_area_um2=10048 cell_area_um2=6856.6 wire_length_um=3.3097e+05 power_mw=18.383
+             period_ns=0.94118 setup_slack_ns=0.010923 hold_slack_ns=0.007499 timed_endpoints=38781
+             exceptions=34 excepted_endpoints=2888 max_delays_ns=0.94118
+    SIGNOFF PASS acq_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
