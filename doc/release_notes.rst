@@ -3,11 +3,164 @@
 .. ============================================================================
 
 ================================
-Aladfar-ACQ release notes, 1.1
+Aladfar-ACQ release notes, 1.2
 ================================
 
 1 Release
 =========
+
+Release 1.2 of Aladfar-ACQ is release 1.1 with ECO 2, a functional change
+of the top brought into release 1.1's routed top by the same scripted
+stage as ECO 1. The partition is unchanged. ECO 2 fixes one fault:
+
+* **A dropped descriptor overtook older reports of its port.** A
+  descriptor that found the queue of a port in reset, or of a port taken as
+  stopped, full was reported DROP_RESET at once, ahead of the DROP_RESET
+  reports of that port's older descriptors, which the interface
+  specification (section 6.2) allows only for DROP_FULL. It is now reported
+  DROP_FULL, and the DROP_RESET reports of the port come in descriptor
+  order (interface specification, section 2).
+
+The change is ``eco/eco2.patch``, which make applies on top of ECO 1's
+patch to a copy under ``build/eco2``. In gates it is one bit of the report
+code: one OR gate is added and eight cells of ECO 1 are removed, with no
+repair and no spread, and the nets that only lose readers keep their wires
+(run record *X12: ECO 2, report code of a full queue*). The sign-off
+configuration ``signoff/aladfar_acq_eco2.toml`` has the same locked limits,
+a [frozen] table on ECO 1's routed DEF and goals on the ECO's figures.
+
+Release 1.2 is commit ``56c3054`` (tag ``release-1.2``), and it is signed
+off at both levels. Its sign-off ran with ``make release`` from a clean
+clone of commit ``aabd7ea``, with the lock beside it. While the partition's
+run went on, the first record of the top after ECO 2 was written in the
+project's build (runs Q29 to Q32), and the clone was moved on to
+``56c3054``, which adds that record and changes nothing else that a run
+reads, before the top's run compared its figures. The verdicts are given
+in the following table.
+
+============ ====== ======================================== ==========================================
+Level        Run    Command                                  Verdict
+============ ====== ======================================== ==========================================
+both         L6     ``make layouts`` (17 minutes)            DEFs, change logs and netlist equal to the
+                                                             project build's
+acq_port     S19    ``signoff run ... --release``            SIGNOFF PASS, 28 checks passed
+aladfar_acq  S20    ``signoff run ... --release`` on ECO 2's SIGNOFF PASS, 31 checks passed, the lock,
+(ECO 2)             configuration                            [frozen], the ECO's goals and the record
+                                                             among them
+own checks   R11    scan shift, unknowns, the fault runs of  every check passed
+                    both ECOs, clock and layout reports,
+                    flat timing
+hand-off     H7     ``make handoff-checks``                  LEF, GDS, Liberty and SDC pass at both
+                                                             levels
+============ ====== ======================================== ==========================================
+
+Release 1.1 (section 6) stays signed off as ECO 2's start, and release
+1.0.1 (section 7) as ECO 1's.
+
+2 Test of the fault
+===================
+
+``port_stop`` gains an episode that sends six descriptors back to back for
+a port held in reset and for a port taken as stopped (verification
+document, section 8). It fails on release 1.1 and passes on release 1.2.
+``make eco2-faults``, one of the own checks, runs it on both RTLs, and is
+refused when ECO 2's RTL stands in for ECO 1's.
+
+3 Results
+=========
+
+The main figures of release 1.2 are given against release 1.1's in the
+following table. Timing is at SS with 5% OCV and 3% setup uncertainty, hold
+at every corner.
+
+=============================== ================== ==================================================
+Figure                          Release 1.1 (S18)  Release 1.2 (S20 unless named)
+=============================== ================== ==================================================
+setup slack, top                +26.7 ps           +26.6 ps; flat +24.2 ps (R11)
+hold slack, top                 +9.8 ps            +9.8 ps (FF); flat +8.5 ps and +1.3 ps in scan shift (R11)
+static drop, top                1.34%              1.34%
+power on the workload           186.8 mW           186.8 mW
+synthesized cells, top          20,434             20,765
+placed cells, top               34,250             34,243 (1 added by the ECO, 8 removed)
+wire length, top                693,829 um         693,722 um
+mutants, top                    90% and 80%        90% and 80%
+coverage, top                   98.6% and 96.6%    98.6% and 96.6%
+bench runs together             32.6 s             33.4 s
+=============================== ================== ==================================================
+
+The synthesized cells are those of a fresh synthesis of the whole patched
+top, which the sign-off's size check counts. The layout keeps every cell
+of ECO 1 but the eight removed ones.
+
+The ECO's own figures against its goals are given in the following table.
+The goals were set as half again the patch's estimate before the first
+sign-off run (Q27). Both figures are the sign-off's comparison with ECO 1's
+routed DEF.
+
+=============== ========== =========== =========== ==========
+Figure          Goal       X12b (Q27)  X12 (S20)   Estimate
+=============== ========== =========== =========== ==========
+cells added     2          1           1           1
+cells removed   12         8           8           8
+cells moved     0          0           0           0
+cells resized   0          0           0           0
+nets rerouted   42         51          32          28
+=============== ========== =========== =========== ==========
+
+Of X12's 32 nets, 20 have other pins (the new net among them), 8 went with
+the removed cells, and 4 have the same pins but other wires (run record
+*X12: ECO 2, report code of a full queue*).
+
+4 Open items
+============
+
+The items of ``signoff/pending`` are the surviving mutants and the time of
+continuous integration. Open without failing a check:
+
+* Seven mutants survive ECO 2's testbench, the same seven as in release
+  1.1, with the bars met (90% of 30, 80% of 20 in control logic). One is
+  in ECO 1's logic: the reset term of the overdue sample held at 1, which no
+  run can see at the pins, since a port in reset has its overdue count
+  cleared in every cycle (reasoning and a simulation with a shadow
+  register, not a proof). Six are in the partition's adder, multiplier and
+  capture logic, an SRAM address register, a clock-gate enable and a
+  response register. The sign-off's proofs of the survivors were stopped
+  for memory.
+* A port released from reset with its clock stopped may be found only from
+  its overdue INIT, 4,096 to 6,144 cycles after its grant block, since the
+  port side of its request mailbox is not cleared without a clock.
+* ``silent_late`` no longer reaches the increment conversion at prior scale
+  7, since its R of 16 is raised to 737.
+* The 116 flops that ECO 1 added are outside the scan chains (integration
+  notes, section 5.2). ECO 2 adds no flop.
+* ``port_stop``'s new episode is tuned to the present credit wait, reset
+  synchronizer and dispatch time with one to two cycles of margin, and its
+  last descriptors accept DROP_FULL or DROP_RESET in order (verification
+  document, section 8.2).
+* Continuous integration now runs ECO 2's configuration, which has not
+  been timed from a clean clone. With ECO 1's it took 25 to 35 minutes on
+  this machine, over its 20-minute aim, because of the mutants.
+
+5 Not run, and estimates
+========================
+
+Besides what sections 6.5 and 7.5 list for releases 1.1 and 1.0.1, which
+hold for release 1.2 too:
+
+* The wires that ECO 2 keeps on the nets that only lost readers end where
+  the removed cells' pins were. The sign-off's extraction, routing, DRC
+  and LVS checks read them with the rest of the layout.
+* ``port_stop``'s new episode was shifted through the eight scan positions
+  only in scratch copies of the testbench, which are not kept.
+
+6 Release 1.1
+=============
+
+Release 1.1 (commit ``26051c0``) is signed off at both levels, and its
+notes follow unchanged. Its top is the start of ECO 2.
+
+6.1 Release
+-----------
 
 Release 1.1 of Aladfar-ACQ is release 1.0.1 with ECO 1, a functional change
 of the top brought into release 1.0.1's routed top by a scripted stage.
@@ -62,10 +215,10 @@ The layout of the top after ECO 1 is X11, which spreads the new cells
 before the incremental route, sizes them before it buffers them, and
 reuses old logic inside the splices' cones. The earlier layout X10, judged
 in S15, had rerouted 4,443 nets against the goal of 3,283; X11 reroutes
-3,081. Release 1.0.1 (section 6) stays signed off as the ECO's start.
+3,081. Release 1.0.1 (section 7) stays signed off as the ECO's start.
 
-2 Tests of the two faults
-=========================
+6.2 Tests of the two faults
+---------------------------
 
 Each fault has a testbench run that fails on release 1.0.1 and passes on
 release 1.1 (verification document, section 7). ``port_stop`` stops port
@@ -79,8 +232,8 @@ other ports missing their seeds, and ``filter_floor`` sees a seed computed
 with R of 0. ``make eco1-faults``, one of the own checks, runs both on the
 released RTL and on the ECO's.
 
-3 Results
-=========
+6.3 Results
+-----------
 
 The main figures of release 1.1 are given against release 1.0.1's in the
 following table. Timing is at SS with 5% OCV and 3% setup uncertainty, hold
@@ -126,8 +279,8 @@ go with the removed cells or whose wires the router moves. Read from the
 DEFs of X11's frozen check, these were 648 and 236 of the 3,081 (run
 record *X11: ECO 1 with fewer nets rerouted*).
 
-4 Open items
-============
+6.4 Open items
+--------------
 
 The items of ``signoff/pending`` are the surviving mutants and the time of
 continuous integration. Open without failing a check:
@@ -154,10 +307,10 @@ continuous integration. Open without failing a check:
   clone of ``6064248`` in 35 minutes (CI4), over its 20-minute aim,
   because of the ECO's mutants (56.8, 25.0, 29.5 and 34.9 minutes).
 
-5 Not run, and estimates
-========================
+6.5 Not run, and estimates
+--------------------------
 
-Besides what section 6.5 lists for release 1.0.1, which holds for release
+Besides what section 7.5 lists for release 1.0.1, which holds for release
 1.1 too:
 
 * The survivors' proofs of equivalence did not finish in S18. On the
@@ -169,18 +322,18 @@ Besides what section 6.5 lists for release 1.0.1, which holds for release
   1.1 with the released RTL (``make eco1-faults``), since the released
   testbench does not hold them.
 
-6 Release 1.0.1
+7 Release 1.0.1
 ===============
 
 Release 1.0.1 (commit ``0508138``) is signed off at both levels, and its
 notes follow unchanged. Its top is the start of ECO 1, and ``make
 signoff-release`` still runs its top's whole run and own checks.
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0.1 of Aladfar-ACQ is commit ``0508138``. It fixes the two items
-that release 1.0 (commit ``3cd0aed``) left open, as section 6 describes.
+that release 1.0 (commit ``3cd0aed``) left open, as section 8 describes.
 Its sign-off ran with ``make release``, which builds both levels, runs the
 whole sign-off of each with the release bars, the project's own checks, and
 the hand-off views with their checks. It started from a clean clone of
@@ -208,7 +361,7 @@ S9 give it as not applicable; Q14 ran it alone in the same clone.
 checks both levels.
 
 
-6.2 Contents
+7.2 Contents
 ------------
 
 The release holds the RTL of both levels, the testbench and its records,
@@ -233,7 +386,7 @@ constraints         ``sdc/LEVEL_high_rate.sdc``, ``_low_rate.sdc``, ``_scan_shif
 The integration notes say how to load them, what the chip must provide and
 what rests on estimates.
 
-6.3 Results
+7.3 Results
 -----------
 
 The main figures of the release runs are given in the following table.
@@ -262,7 +415,7 @@ coverage                       partition 98.5% and 95.6%,        S8, S9
                                top 98.4% and 96.0%
 ============================== ================================= ============
 
-6.4 Open items
+7.4 Open items
 --------------
 
 ``signoff/pending`` is empty. The following item is open without failing a
@@ -272,7 +425,7 @@ check:
   testbench (three of them in control logic), and their equivalence proof
   was stopped for memory (S9), so each is counted as a survivor. The bars of 85% and 70% are met.
 
-6.5 Not run, and estimates
+7.5 Not run, and estimates
 --------------------------
 
 The following were not run, or give estimates only:
@@ -319,7 +472,7 @@ The following were not run, or give estimates only:
   held); the probe was run outside the repository. An earlier probe's
   report of ports 3 and 6 stopping was not reproduced.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 (commit ``3cd0aed``) was not signed off. Its top run S7 failed

@@ -584,7 +584,8 @@ errors at both ports on release 1.1, and it is refused when ECO 2's RTL
 stands in for ECO 1's. With the episode shifted by 0 to 7 cycles before
 each port's fill, so that the scan stood at each of its eight positions,
 release 1.1 failed at both ports and release 1.2 passed, in scratch copies
-of the testbench that are not kept.
+of the testbench that are not kept. The twelve runs took 33.4 s together
+in the sign-off's bench of release 1.2 (``rtl_simulation_s``, S20).
 
 8.2 Not covered
 ---------------

@@ -188,6 +188,9 @@ Q32 eco2        aabd7ea  ``--only power --record``, with S19's      PASS, 186.8 
                          partition run and GDS copied
 L6  both        aabd7ea  ``make layouts`` in the release clone      equal to X12       ``runs/index.rst``
 S19 acq_port    aabd7ea  ``make release``: partition's run          SIGNOFF PASS       ``signoff_excerpts.rst``
+S20 eco2        56c3054  ``make release``: top's run after ECO 2    SIGNOFF PASS       ``signoff_excerpts.rst``
+R11 aladfar_acq 56c3054  ``make release``: ``eco2-own``             PASS               ``doc/reports/eco2``
+H7  both        56c3054  ``make release``: ``handoff-checks``       PASS               ``doc/reports/eco2``
 === =========== ======== ========================================== ================== ==================================
 
 R1 reads the flow's routed databases of P7 and T10, F1 the sign-off
@@ -253,6 +256,21 @@ all. L5 gave the same DEFs of the partition, the released top and the
 ECO's layout, the same change log and the same synthesized netlist as the
 project's build, where X11 was made. S17 and S18 ran with the release bars,
 one after the other, and R10 and H6 followed.
+
+Q27 to Q32 ran in the project's build (``eco2`` stands for the
+configuration ``aladfar_acq_eco2``). The build held no run of the
+partition, so Q29 recorded the top's power without the partitions; Q31
+added S19's partition run, which was still not counted, since the build's
+partition GDS differed from S19's in its time stamps, and Q32 took S19's
+GDS too and recorded 186.8 mW. L6 to H7 are release 1.2's ``make
+release`` in a clean clone of aabd7ea, with the lock beside it, 3 h 14 min
+in all (L6 17 minutes, S19 64 minutes, S20 1 h 46 min, R11 and H7 7
+minutes); Q29 to Q32 ran beside it. L6 gave the same DEFs of the
+partition, the released top and the tops after ECO 1 and ECO 2, the same
+change logs and the same synthesized netlist as the project's build. Once
+S19 had its verdict and Q32 had written the record, the clone was moved on
+to 56c3054, which adds the record and changes nothing else that a run
+reads; S20, R11 and H7 ran there.
 
 2 Records
 =========

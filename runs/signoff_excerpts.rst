@@ -718,3 +718,32 @@ S19, ``signoff run signoff/acq_port.toml --release``, 64 minutes::
              period_ns=0.94118 setup_slack_ns=0.010923 hold_slack_ns=0.007499 timed_endpoints=38781
              exceptions=34 excepted_endpoints=2888 max_delays_ns=0.94118
     SIGNOFF PASS acq_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+S20, ``signoff run signoff/aladfar_acq_eco2.toml --release`` after S19, in
+the clone moved on to 56c3054, 1 h 46 min::
+
+    PASS  lock (1 of 1), size, structure, equiv (6 of 6), design, bench (32 of 32),
+          coverage, placement, gatesim (24 of 24), rtl (7 of 7), frozen (10 of 10),
+          power, crossings, lvs, parasitics, electrical, corners, slack (60 of 60),
+          grid, mutants, drc, ir, macros, exceptions, clocks, constrained,
+          sdc (46 of 46), routing, levels, goals (8 of 8), record (17 of 17)
+            pass all: 90 % (at least 85), 27 of 30 caught
+            pass control: 80 % (at least 70), 16 of 20 caught
+            pass drop/VSS: 1.3384 % (at most 2), 9.37 mV at u_port2
+            pass cells_added: 1 (at most 2)
+            pass cells_removed: 8 (at most 12)
+            pass nets_rerouted: 32 (at most 42)
+            pass power_mw 186.77, recorded as 186.77 (within 3.74)
+    figures: bench_acq_period=800 bench_seed_latency=752 synth_cells=20765 die_area_um2=1.4742e+05
+             core_area_um2=1.4445e+05 cell_area_um2=4834.8 wire_length_um=6.9372e+05 power_mw=186.77
+             period_ns=0.94118 setup_slack_ns=0.026634 hold_slack_ns=0.009826 timed_endpoints=56134
+             exceptions=16 excepted_endpoints=104 max_delays_ns=2.8235
+    SIGNOFF PASS aladfar_acq_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+The bench's twelve runs took 33.4 s together (``rtl_simulation_s``), and
+34,243 cells are placed at the top. The mutants check notes that the
+survivors' proofs were stopped for memory (yosys exited with -9), and names
+the same seven survivors as S18. R11 (``make eco2-own``) printed CHECK PASS
+for every own check and its refusal, ``eco2_faults`` and
+``eco2_faults_refuses`` among them, and H7 (``make handoff-checks``) 17 rows
+with none failed and none not run.

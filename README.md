@@ -12,8 +12,8 @@ port partition `acq_port`, placed eight times.
 
 ![Placed cells of the routed top and its partitions](doc/images/aladfar_acq_layout.png)
 
-The picture shows the placed cells of the routed top after ECO 1 (layout
-X11; the ECO's cells are drawn as spine logic) with the
+The picture shows the placed cells of the routed top after ECO 2 (layout
+X12; the ECOs' cells are drawn as spine logic) with the
 cells of the routed partition (run P12) drawn into each of its eight
 instances: partition logic in green, the top's spine logic in blue, port
 buffers in red (the band above the partitions and the partitions' own at
@@ -22,52 +22,58 @@ SRAMs in olive at the ends. Fill and taps are left out.
 
 ## Status
 
-**Release 1.1 (ECO 1) is signed off** at commit `26051c0` (tag
-`release-1.1`). One `make release` from a clean clone of that commit, with
-the lock beside it and nothing else running, gave SIGNOFF PASS with the
-release bars for the partition (S17) and for the top after ECO 1 (S18);
-every own check passed (R10) and so did the hand-off checks (H6). It took
-2 h 59 min: 9 minutes of layouts, 49 for the partition's run, 1 h 54 min
-for the top's and 6 for the own and hand-off checks. Release 1.0.1 (commit
-`0508138`, tag `release-1.0.1`) stays signed off as the ECO's start, and
-`make signoff-release` still runs its top.
+**Release 1.2 (ECO 2) is signed off** at commit `56c3054` (tag
+`release-1.2`). One `make release` from a clean clone of `aabd7ea`, with
+the lock beside it, gave SIGNOFF PASS with the release bars for the
+partition (S19) and for the top after ECO 2 (S20), with the lock, [frozen],
+the ECO's goals and the record among the top's 31 checks; every own
+check passed (R11), and so did the hand-off checks (H7).
+While the partition's run went on, the first record of the top after ECO 2
+was written in the project's build (Q29 to Q32), and the clone was moved on
+to `56c3054`, which adds that record and nothing else that a run reads,
+before the top's run compared it. The release took 3 h 14 min: 17 minutes
+of layouts, 64 for the partition's run, 1 h 46 min for the top's and
+7 for the own and hand-off checks.
 
-Release 1.1 is release 1.0.1 with ECO 1, a functional change of the top
-brought into its routed top by a scripted stage (`eco/`,
-`flow/aladfar_acq/eco1.tcl`, run records `runs/X1_X8_eco1.rst` and
-`runs/X11_eco1_spread.rst`). The partition is unchanged. It fixes the two
-faults that release 1.0.1 listed:
+Release 1.2 is release 1.1 with ECO 2, a functional change of the top
+brought into release 1.1's routed top by the same scripted stage as ECO 1
+(`eco/`, `flow/aladfar_acq/eco.tcl`, run record `runs/X12_eco2.rst`). The
+partition is unchanged. It fixes one fault: a descriptor that found the
+queue of a port in reset, or of a port taken as stopped, full was reported
+DROP_RESET at once, ahead of the older DROP_RESET reports of that port. It
+is now reported DROP_FULL, which may overtake, and the port's DROP_RESET
+reports come in descriptor order (interface specification, sections 2 and
+6.2). In gates the change is one bit of the report code: the ECO adds one
+OR gate, removes eight cells of ECO 1, reroutes 32 nets against the goal
+of 42, and moves or resizes none of the kept cells.
 
-- a port whose clock stops no longer holds the other ports or the MAC
-  interface; the top takes it as stopped and treats it as a port held in
-  reset until its `pN_rst_n` (interface specification, section 2.1);
-- SET_FILTER raises an R below 737 to 737 and reports the R that was sent
-  (CLAMPED, code 9).
-
-Each fault has a testbench run that fails on release 1.0.1 and passes on
-release 1.1 (`port_stop`, `filter_floor`; verification document, section
-7); `make eco1-faults`, part of the own checks, shows both. The ECO's
-design review (ten cases) is in `doc/design_review.rst`, section 3.
-
-The ECO's layout X11 spreads the new cells before the incremental route
-and repairs them mostly by sizing, and its patch reuses old logic inside
-the splices' cones. It reroutes 3,081 nets against the goal of 3,283 (the
-earlier layout X10 rerouted 4,443), adds 1,516 cells and removes 590, and
-moves or resizes none of the kept cells.
+A new last episode of the testbench run `port_stop` fails on release 1.1
+at both the port in reset and the stopped port, and passes on release 1.2
+(verification document, section 8); `make eco2-faults`, part of the own
+checks, shows it. Release 1.1 (ECO 1, commit `26051c0`, tag
+`release-1.1`) fixed the two faults that release 1.0.1 listed, a stopped
+port clock that held the block and negative variances at a small R
+(release notes, section 6), and release 1.0.1 (commit `0508138`, tag
+`release-1.0.1`) is ECO 1's start.
 
 Open, with every bar met:
 
-- seven mutants survive the ECO's testbench (90% of 30 and 80% of 20 in
-  control logic), one of them in the ECO's logic: the reset term of the overdue sample, which no run can see
-  at the pins, since a port in reset has its overdue count cleared in
-  every cycle; their proofs were stopped for memory;
+- seven mutants survive the testbench of the top after ECO 2, the same
+  seven as in release 1.1 (90% of 30 and 80% of 20 in control logic), one
+  of them in ECO 1's logic: the reset term of the overdue sample, which no
+  run can see at the pins, since a port in reset has its overdue count
+  cleared in every cycle; their proofs were stopped for memory;
 - a port released from reset with its clock stopped may be found only from
   its overdue INIT, about 4,000 to 6,000 cycles after its grant block;
 - silent_late no longer reaches the increment conversion at prior scale 7,
   since R of 16 is raised to 737;
-- CI with the ECO's configuration passed from clean clones in 25, 30 and
-  35 minutes on this machine (57 on the earlier one), over its 20-minute aim,
-  because of the ECO's mutants (section Building and testing).
+- the new episode of `port_stop` is tuned to the present credit wait, reset
+  synchronizer and dispatch time with one to two cycles of margin, and its
+  last descriptors accept either code (verification document, section 8.2);
+- CI with ECO 1's configuration passed from clean clones in 25, 30 and
+  35 minutes on this machine (57 on the earlier one), over its 20-minute
+  aim, because of the ECO's mutants; CI now runs ECO 2's configuration,
+  which has not been timed (section Building and testing).
 
 What was not run and what is an estimate are listed in
 `doc/release_notes.rst`. The verdict lines are in
@@ -75,29 +81,31 @@ What was not run and what is an estimate are listed in
 
 **RTL freeze** was declared at commit `a0ff754`. The filter fix (commit
 `94af7ca`, design review case C7) is the one change to the released RTL;
-ECO 1 changes the top's RTL only by its patch.
+ECO 1 and ECO 2 change the top's RTL only by their patches.
 
 ## Targets and measured results
 
-Release 1.1 is measured at commit `26051c0` in the clean clone of its
-`make release` (S17 and S18, the own checks R10 with flat timing, and the
-hand-off checks H6), on the partition's layout P12 and the ECO's layout
-X11. The release notes (section 3) give the full before-and-after table
-against release 1.0.1, whose own table follows this one.
+Release 1.2 is measured at commit `aabd7ea` in the clean clone of its
+`make release` (S19 and S20, the own checks R11 with flat timing, and the
+hand-off checks H7; the clone was moved on to `56c3054`, which adds the
+record of the top after ECO 2, before S20 compared it), on the partition's
+layout P12 and ECO 2's layout X12. The release notes (section 3) give the
+before-and-after table against release 1.1, and their section 6.3 release
+1.1's against release 1.0.1, whose own table follows this one.
 
-| Target | Specification or goal | Release 1.1 measured | Source |
+| Target | Specification or goal | Release 1.2 measured | Source |
 |---|---|---|---|
-| Clock | 1.0625 GHz (941.18 ps) | setup: top +26.7 ps, flat +24.2 ps; partition +10.9 ps | S18, R10, S17 |
-| Hold | no violation, 8 ps uncertainty | top +9.8 ps, flat +8.5 ps and +1.3 ps in scan shift; partition +7.5 ps | S18, R10, S17 |
-| Top own cells | 32,000 at most | 20,434 synthesized, 34,250 placed | S18 |
-| Static IR drop | 2.0% at the top | 1.34% on the worse rail | S18 |
-| Power | (no limit) | 186.8 mW on the sustained workload | S18 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 90% and 80% | S18 |
-| Coverage | 90% of lines and branches | 98.6% and 96.6% | S18 |
-| ECO goals | cells added 2,251, removed 897, moved 0, resized 0, nets rerouted 3,283 at most | 1,516, 590, 0, 0, 3,081 | S18 |
-| Bench time | the twelve runs under 40 s | 32.6 s | S18 |
-| Fault runs | fail on release 1.0.1, pass on release 1.1 | `port_stop` and `filter_floor` fail on the released RTL and pass on the ECO's | R10 (`make eco1-faults`) |
-| Hand-off views | LEF, GDS, Liberty, netlist, SPEF, SDC | LEF against GDS, Liberty (largest difference 13.5 ps at the top) and SDC read-back pass | H6 |
+| Clock | 1.0625 GHz (941.18 ps) | setup: top +26.6 ps, flat +24.2 ps; partition +10.9 ps | S20, R11, S19 |
+| Hold | no violation, 8 ps uncertainty | top +9.8 ps, flat +8.5 ps and +1.3 ps in scan shift; partition +7.5 ps | S20, R11, S19 |
+| Top own cells | 32,000 at most | 20,765 synthesized, 34,243 placed | S20 |
+| Static IR drop | 2.0% at the top | 1.34% on the worse rail | S20 |
+| Power | (no limit) | 186.8 mW on the sustained workload | S20 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90% and 80% | S20 |
+| Coverage | 90% of lines and branches | 98.6% and 96.6% | S20 |
+| ECO goals | cells added 2, removed 12, moved 0, resized 0, nets rerouted 42 at most | 1, 8, 0, 0, 32 | S20 |
+| Bench time | the twelve runs under 40 s | 33.4 s | S20 |
+| Fault run | fails on release 1.1, passes on release 1.2 | `port_stop` fails on ECO 1's RTL at both ports and passes on ECO 2's | R11 (`make eco2-faults`) |
+| Hand-off views | LEF, GDS, Liberty, netlist, SPEF, SDC | LEF against GDS, Liberty (largest difference 13.5 ps at the top) and SDC read-back pass | H7 |
 
 The release 1.0.1 table follows.
 
@@ -147,7 +155,7 @@ The project needs:
   OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
 
 The test command is `make ci`, which `.ci/run` calls. It first applies
-the ECO's patch to a copy (`make eco1-source`) and then runs five lanes side
+the ECOs' patches to a copy (`make eco2-source`) and then runs five lanes side
 by side (recipes in `ci.mk`). The parts of a lane run one after another, a
 lane stops at its first failing part, and every tool keeps the thread count
 that `tools/` pins. The lanes are listed in the following table, with the
@@ -155,12 +163,15 @@ minutes of clean-clone runs of `.ci/run` with an empty HOME on an otherwise
 idle machine: at commit `b1c5b10` on the earlier machine, which passed in
 57 minutes, CI2 and CI3 at commit `1ff7529` on the present one (15
 cores, 47 GB), which passed in 25 and 30 minutes, and CI4 at commit
-`6064248` (release 1.1 and its records), which passed in 35 minutes.
+`6064248` (release 1.1 and its records), which passed in 35 minutes. These
+runs took ECO 1's configuration, which CI then ran; CI now runs ECO 2's,
+whose bench has the same twelve runs and has not been timed in a clean
+clone.
 
 | Lane | Parts | `b1c5b10` | CI2 | CI3 | CI4 |
 |---|---|---:|---:|---:|---:|
-| function | `signoff run signoff/aladfar_acq_eco1.toml --only lock,design,bench,coverage`, then the four-state run of the ECO's RTL from an all-unknown start and its refusal (`eco1-xsim`) | 2.7 | 1.3 | 1.1 | 1.3 |
-| mutants | `signoff run signoff/aladfar_acq_eco1.toml --only mutants` (peak 44 GB) | 56.8 | 25.0 | 29.5 | 34.9 |
+| function | `signoff run signoff/aladfar_acq_eco2.toml --only lock,design,bench,coverage`, then the four-state run of the ECOs' RTL from an all-unknown start and its refusal (`eco2-xsim`) | 2.7 | 1.3 | 1.1 | 1.3 |
+| mutants | `signoff run signoff/aladfar_acq_eco2.toml --only mutants` (peak 44 GB in CI4) | 56.8 | 25.0 | 29.5 | 34.9 |
 | simulation | unit testbenches of the filter, the partition and the top; the rate-change run with its pulse check and refusal | 12.3 | 5.0 | 4.6 | 5.9 |
 | model | the filter model's schedule check and its refusal, and the covariance sweep of 1,200 bursts | 15.6 | 6.4 | 5.8 | 8.1 |
 | layout | the partition through global placement with its checks, abstract and equivalence of the placed netlist (`flow-port`); scan shift through the placed partition; the top's synthesis and floorplan with the north pin table; `signoff run --early` on the placed partition's DEF and on the top's synthesized netlist | 11.1 | 5.2 | 4.6 | 6.0 |
@@ -175,7 +186,7 @@ function checks of the configuration that ships, the ECO's, whose RTL and
 testbench are a patch that can change from landing to landing, so its
 mutants must run, and their fifty drawn mutants each repeat the twelve
 bench runs, which took about 90 s together on the earlier machine, 41.2 s
-in S15 and 32.6 s in S18. The release configuration's
+in S15, 32.6 s in S18 and 33.4 s in S20. The release configuration's
 mutants do not run in CI: its RTL and testbench are locked, so they can give
 no other result than at the release, and they run in `make signoff-release`.
 A CI that runs the release configuration (`make ci
@@ -192,18 +203,21 @@ the four-state simulator (`bench-4state`). The scan shift through the
 routed top and the top's whole run are also part of `make signoff`.
 
 `make port` and `make top` take both levels to routed databases, GDS and
-hand-off views, and `make eco1` brings ECO 1 into the routed top (patched
-copy, synthesis, patch of the changed cones, the ECO's stage, GDS and views;
-about 15 minutes). `make signoff` builds both levels and the ECO, then runs
-the whole sign-off of the partition and of the ECO's top, one after the
-other, and the project's own checks on the ECO's layout (`make eco1-own`):
-the scan shift simulation, the four-state run of the ECO's RTL, the two
-fault runs on release 1.0.1's RTL and on the ECO's (`make eco1-faults`),
-the routed clock and layout reports with the placed cells by class, and flat timing of
+hand-off views, `make eco1` brings ECO 1 into the routed top and `make
+eco2` brings ECO 2 into ECO 1's (patched copy, synthesis, patch of the
+changed cones, the ECO's stage, GDS and views; about 15 and 6 minutes).
+`make signoff` builds both levels and both ECOs, then runs the whole
+sign-off of the partition and of the top after ECO 2, one after the other,
+and the project's own checks on ECO 2's layout (`make eco2-own`): the scan
+shift simulation, the four-state run of the ECOs' RTL, ECO 1's two fault
+runs on release 1.0.1's RTL and on ECO 1's (`make eco1-faults`), ECO 2's
+fault run on ECO 1's RTL and on ECO 2's (`make eco2-faults`), the routed
+clock and layout reports with the placed cells by class, and flat timing of
 the top with all eight partitions. `make signoff-release` runs release
-1.0.1's top and its own checks. `make release` is `make signoff` with the
-sign-off's release bars, followed by the hand-off views and their checks,
-which are the ECO's top's. Each own check runs through
+1.0.1's top and its own checks, and `make signoff-eco1` the top after
+ECO 1. `make release` is `make signoff` with the sign-off's release bars,
+followed by the hand-off views and their checks, which are the top's after
+ECO 2. Each own check runs through
 `scripts/own_check.sh`, which lets a failing check pass only while it
 stands in `signoff/pending`, and each has a refusal target that feeds it a
 bad input. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, which the
@@ -227,10 +241,11 @@ targets. Build results go to `build/`, which is not part of the repository.
   scan, reset and rate-change runs.
 - `doc/design_review.rst`: review cases, their fixes and the runs that cover them.
 - `doc/integration.rst`: notes and hand-off views for chip integration.
-- `doc/release_notes.rst`: what release 1.1 changes and contains, what is open, and the notes of
-  releases 1.0.1 and 1.0.
-- `eco/`: ECO 1 as a patch of the released sources, with its make steps;
-  `doc/reports/eco1_changes.rst` lists every cell that the ECO removed, with the reason.
+- `doc/release_notes.rst`: what release 1.2 changes and contains, what is open, and the notes of
+  releases 1.1, 1.0.1 and 1.0.
+- `eco/`: ECO 1 as a patch of the released sources and ECO 2 as a patch on top of it, with
+  their make steps; `doc/reports/eco1_changes.rst` and `doc/reports/eco2_changes.rst` list
+  every cell that each ECO removed, with the reason.
 - `doc/reports/`: the routed clock report, flat timing, hand-off checks, cells by unit and the
   north-edge pin order.
 - `constraints/README.rst`: clocks, modes and port budgets of both levels.
