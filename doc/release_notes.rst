@@ -137,9 +137,11 @@ continuous integration. Open without failing a check:
   synchronizer and dispatch time with one to two cycles of margin, and its
   last descriptors accept DROP_FULL or DROP_RESET in order (verification
   document, section 8.2).
-* Continuous integration now runs ECO 2's configuration, which has not
-  been timed from a clean clone. With ECO 1's it took 25 to 35 minutes on
-  this machine, over its 20-minute aim, because of the mutants.
+* Continuous integration with ECO 2's configuration passed from a clean
+  clone of ``44a3cc0`` with an empty HOME in 44 minutes (CI5), and with
+  ECO 1's in 25 to 35 minutes, over its 20-minute aim, because of the
+  mutants lane (44.5 minutes in CI5, 20 of them in a survivor proof that
+  grew to 44 GB before it was stopped).
 
 5 Not run, and estimates
 ========================

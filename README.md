@@ -70,10 +70,11 @@ Open, with every bar met:
 - the new episode of `port_stop` is tuned to the present credit wait, reset
   synchronizer and dispatch time with one to two cycles of margin, and its
   last descriptors accept either code (verification document, section 8.2);
-- CI with ECO 1's configuration passed from clean clones in 25, 30 and
-  35 minutes on this machine (57 on the earlier one), over its 20-minute
-  aim, because of the ECO's mutants; CI now runs ECO 2's configuration,
-  which has not been timed (section Building and testing).
+- CI passed from clean clones in 25, 30 and 35 minutes with ECO 1's
+  configuration and in 44 minutes with ECO 2's (CI5) on this machine (57 on
+  the earlier one), over its 20-minute aim, because of the mutants lane,
+  whose survivor proof ran 20 minutes to 44 GB before it was stopped
+  (section Building and testing).
 
 What was not run and what is an estimate are listed in
 `doc/release_notes.rst`. The verdict lines are in
@@ -163,18 +164,17 @@ minutes of clean-clone runs of `.ci/run` with an empty HOME on an otherwise
 idle machine: at commit `b1c5b10` on the earlier machine, which passed in
 57 minutes, CI2 and CI3 at commit `1ff7529` on the present one (15
 cores, 47 GB), which passed in 25 and 30 minutes, and CI4 at commit
-`6064248` (release 1.1 and its records), which passed in 35 minutes. These
-runs took ECO 1's configuration, which CI then ran; CI now runs ECO 2's,
-whose bench has the same twelve runs and has not been timed in a clean
-clone.
+`6064248` (release 1.1 and its records), which passed in 35 minutes, all
+with ECO 1's configuration, and CI5 at commit `44a3cc0` (release 1.2),
+with ECO 2's, which passed in 44 minutes.
 
-| Lane | Parts | `b1c5b10` | CI2 | CI3 | CI4 |
-|---|---|---:|---:|---:|---:|
-| function | `signoff run signoff/aladfar_acq_eco2.toml --only lock,design,bench,coverage`, then the four-state run of the ECOs' RTL from an all-unknown start and its refusal (`eco2-xsim`) | 2.7 | 1.3 | 1.1 | 1.3 |
-| mutants | `signoff run signoff/aladfar_acq_eco2.toml --only mutants` (peak 44 GB in CI4) | 56.8 | 25.0 | 29.5 | 34.9 |
-| simulation | unit testbenches of the filter, the partition and the top; the rate-change run with its pulse check and refusal | 12.3 | 5.0 | 4.6 | 5.9 |
-| model | the filter model's schedule check and its refusal, and the covariance sweep of 1,200 bursts | 15.6 | 6.4 | 5.8 | 8.1 |
-| layout | the partition through global placement with its checks, abstract and equivalence of the placed netlist (`flow-port`); scan shift through the placed partition; the top's synthesis and floorplan with the north pin table; `signoff run --early` on the placed partition's DEF and on the top's synthesized netlist | 11.1 | 5.2 | 4.6 | 6.0 |
+| Lane | Parts | `b1c5b10` | CI2 | CI3 | CI4 | CI5 |
+|---|---|---:|---:|---:|---:|---:|
+| function | `signoff run signoff/aladfar_acq_eco2.toml --only lock,design,bench,coverage`, then the four-state run of the ECOs' RTL from an all-unknown start and its refusal (`eco2-xsim`) | 2.7 | 1.3 | 1.1 | 1.3 | 1.6 |
+| mutants | `signoff run signoff/aladfar_acq_eco2.toml --only mutants` (peak 44 GB) | 56.8 | 25.0 | 29.5 | 34.9 | 44.5 |
+| simulation | unit testbenches of the filter, the partition and the top; the rate-change run with its pulse check and refusal | 12.3 | 5.0 | 4.6 | 5.9 | 5.8 |
+| model | the filter model's schedule check and its refusal, and the covariance sweep of 1,200 bursts | 15.6 | 6.4 | 5.8 | 8.1 | 7.1 |
+| layout | the partition through global placement with its checks, abstract and equivalence of the placed netlist (`flow-port`); scan shift through the placed partition; the top's synthesis and floorplan with the north pin table; `signoff run --early` on the placed partition's DEF and on the top's synthesized netlist | 11.1 | 5.2 | 4.6 | 6.0 | 6.1 |
 
 Without the mutants lane every lane ends within 16 minutes on the earlier
 machine and within 9 on the present one; a clean clone
