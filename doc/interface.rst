@@ -334,9 +334,9 @@ Offset              High rate  Low rate   Prior's channel,   Random channels
 0.004               102.0      51.0       missed, missed     0, 0
 =================== ========== ========== ================== ==================
 
-At the prior's channel the quality code is 8 or 9 when the frequency is
-found and 4 or 5 when it is missed. No first contact finds 0.005 or 0.007
-turn per symbol.
+At the prior's channel the quality code is 7 to 10 when the frequency is
+found and 4 to 6 when it is missed, depending on the noise. No first
+contact finds 0.005 or 0.007 turn per symbol.
 
 6 MAC interface
 ===============
@@ -453,7 +453,8 @@ W is the wait for the state engine's scan to reach the port. The scan
 visits the ports in turn, one a cycle, and stays on a port for one cycle
 for each report or retirement it makes there, six cycles for each INIT it
 reads and nine for an age-sweep step (one each 1,024 cycles). With no other
-port at work W is at most 7.
+port at work W is at most 7, or 16 when an age-sweep step falls into the
+wait.
 
 ========================================== ============ ========== ==========
 From                                       Report       High rate  Low rate
