@@ -192,6 +192,7 @@ S20 eco2        56c3054  ``make release``: top's run after ECO 2    SIGNOFF PASS
 R11 aladfar_acq 56c3054  ``make release``: ``eco2-own``             PASS               ``doc/reports/eco2``
 H7  both        56c3054  ``make release``: ``handoff-checks``       PASS               ``doc/reports/eco2``
 CI5 both        44a3cc0  ``.ci/run``, clean clone, empty HOME       PASS, 44 minutes   README
+CI6 both        e775160  ``.ci/run``, clean clone, empty HOME       PASS, 33 minutes   README
 === =========== ======== ========================================== ================== ==================================
 
 R1 reads the flow's routed databases of P7 and T10, F1 the sign-off
