@@ -318,9 +318,9 @@ of the active rate, about 199 MHz at high rate and 99.6 MHz at low rate.
 A first contact from the default prior finds a much smaller offset. The
 following table gives the offsets found, measured with ``python3 -m
 model.first_contact`` at a noise of 0.8 LSB per component, for a channel at
-the prior's polarization and phase and for 40 random channels. A frequency
-counts as found when the seed's frequency is within 2^-12 turn per symbol
-of the offset.
+the prior's polarization and phase with one draw of the noise and for 40
+random channels. A frequency counts as found when the seed's frequency is
+within 2^-12 turn per symbol of the offset.
 
 =================== ========== ========== ================== ==================
 Offset              High rate  Low rate   Prior's channel,   Random channels
@@ -335,8 +335,10 @@ Offset              High rate  Low rate   Prior's channel,   Random channels
 =================== ========== ========== ================== ==================
 
 At the prior's channel the quality code is 7 to 10 when the frequency is
-found and 4 to 6 when it is missed, depending on the noise. No first
-contact finds 0.005 or 0.007 turn per symbol.
+found and 4 to 6 when it is missed, depending on the noise. At 0.003 turn
+per symbol at low rate about two draws of the noise in a hundred find the
+frequency, with a code of 4 to 7. No first contact finds 0.005 or 0.007
+turn per symbol.
 
 6 MAC interface
 ===============
