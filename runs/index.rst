@@ -193,6 +193,7 @@ R11 aladfar_acq 56c3054  ``make release``: ``eco2-own``             PASS        
 H7  both        56c3054  ``make release``: ``handoff-checks``       PASS               ``doc/reports/eco2``
 CI5 both        44a3cc0  ``.ci/run``, clean clone, empty HOME       PASS, 44 minutes   README
 CI6 both        e775160  ``.ci/run``, clean clone, empty HOME       PASS, 33 minutes   README
+CI7 both        47b62cd  ``.ci/run``, clean clone, empty HOME       PASS, 34 minutes   README
 === =========== ======== ========================================== ================== ==================================
 
 R1 reads the flow's routed databases of P7 and T10, F1 the sign-off

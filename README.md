@@ -71,7 +71,7 @@ Open, with every bar met:
   synchronizer and dispatch time with one to two cycles of margin, and its
   last descriptors accept either code (verification document, section 8.2);
 - CI passed from clean clones in 25, 30 and 35 minutes with ECO 1's
-  configuration and in 44 and 33 minutes with ECO 2's (CI5 and CI6) on
+  configuration and in 44, 33 and 34 minutes with ECO 2's (CI5 to CI7) on
   this machine (57 on the earlier one), over its 20-minute aim, because of
   the mutants lane, whose survivor proof reaches 44 GB before it is stopped
   (section Building and testing).
@@ -166,16 +166,16 @@ idle machine: at commit `b1c5b10` on the earlier machine, which passed in
 cores, 47 GB), which passed in 25 and 30 minutes, and CI4 at commit
 `6064248` (release 1.1 and its records), which passed in 35 minutes, all
 with ECO 1's configuration, and CI5 at commit `44a3cc0` (release 1.2)
-and CI6 at commit `e775160` (a change of documents only), with ECO 2's,
-which passed in 44 and 33 minutes.
+and CI6 and CI7 at commits `e775160` and `47b62cd` (changes of documents
+only), with ECO 2's, which passed in 44, 33 and 34 minutes.
 
-| Lane | Parts | `b1c5b10` | CI2 | CI3 | CI4 | CI5 | CI6 |
-|---|---|---:|---:|---:|---:|---:|---:|
-| function | `signoff run signoff/aladfar_acq_eco2.toml --only lock,design,bench,coverage`, then the four-state run of the ECOs' RTL from an all-unknown start and its refusal (`eco2-xsim`) | 2.7 | 1.3 | 1.1 | 1.3 | 1.6 | 1.5 |
-| mutants | `signoff run signoff/aladfar_acq_eco2.toml --only mutants` (peak 44 GB) | 56.8 | 25.0 | 29.5 | 34.9 | 44.5 | 32.6 |
-| simulation | unit testbenches of the filter, the partition and the top; the rate-change run with its pulse check and refusal | 12.3 | 5.0 | 4.6 | 5.9 | 5.8 | 6.0 |
-| model | the filter model's schedule check and its refusal, and the covariance sweep of 1,200 bursts | 15.6 | 6.4 | 5.8 | 8.1 | 7.1 | 7.5 |
-| layout | the partition through global placement with its checks, abstract and equivalence of the placed netlist (`flow-port`); scan shift through the placed partition; the top's synthesis and floorplan with the north pin table; `signoff run --early` on the placed partition's DEF and on the top's synthesized netlist | 11.1 | 5.2 | 4.6 | 6.0 | 6.1 | 6.0 |
+| Lane | Parts | `b1c5b10` | CI2 | CI3 | CI4 | CI5 | CI6 | CI7 |
+|---|---|---:|---:|---:|---:|---:|---:|---:|
+| function | `signoff run signoff/aladfar_acq_eco2.toml --only lock,design,bench,coverage`, then the four-state run of the ECOs' RTL from an all-unknown start and its refusal (`eco2-xsim`) | 2.7 | 1.3 | 1.1 | 1.3 | 1.6 | 1.5 | 1.7 |
+| mutants | `signoff run signoff/aladfar_acq_eco2.toml --only mutants` (peak 44 GB) | 56.8 | 25.0 | 29.5 | 34.9 | 44.5 | 32.6 | 34.3 |
+| simulation | unit testbenches of the filter, the partition and the top; the rate-change run with its pulse check and refusal | 12.3 | 5.0 | 4.6 | 5.9 | 5.8 | 6.0 | 6.4 |
+| model | the filter model's schedule check and its refusal, and the covariance sweep of 1,200 bursts | 15.6 | 6.4 | 5.8 | 8.1 | 7.1 | 7.5 | 7.6 |
+| layout | the partition through global placement with its checks, abstract and equivalence of the placed netlist (`flow-port`); scan shift through the placed partition; the top's synthesis and floorplan with the north pin table; `signoff run --early` on the placed partition's DEF and on the top's synthesized netlist | 11.1 | 5.2 | 4.6 | 6.0 | 6.1 | 6.0 | 6.3 |
 
 Without the mutants lane every lane ends within 16 minutes on the earlier
 machine and within 9 on the present one; a clean clone
@@ -192,11 +192,11 @@ mutants do not run in CI: its RTL and testbench are locked, so they can give
 no other result than at the release, and they run in `make signoff-release`.
 A CI that runs the release configuration (`make ci
 CI_CONFIG=signoff/aladfar_acq.toml`) fails unless its lock check passed.
-Six clean-clone runs with an ECO's configuration have been timed, the
+Seven clean-clone runs with an ECO's configuration have been timed, the
 first on another machine. The mutants lane took 25.0 to 44.5 minutes on
-the present machine with benches of 32.6 to 41.2 s, and CI5 and CI6 differ
-by 12 minutes on the same testbench and RTL; the cause of the spread was
-not looked into.
+the present machine with benches of 32.6 to 41.2 s, and CI5 differs from
+CI6 and CI7 by 10 to 12 minutes on the same testbench and RTL; the cause
+of the spread was not looked into.
 
 `make nightly` runs what CI leaves out: the top through placement and first
 global route (`flow-top`), the north pin table on the top's placed database
